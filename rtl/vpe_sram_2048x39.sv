@@ -1,0 +1,9 @@
+module vpe_sram_2048x39 (
+  input  logic clk,
+  input  logic enable,
+  input  logic write,
+  input  logic [10:0] addr,
+  input  logic [38:0] wdata,
+  output logic [38:0] rdata
+);
+endmodule
