@@ -4,4 +4,12 @@ module vpe_clock_gate (
   input  logic test_enable,
   output logic gated_clk
 );
+
+  ICGx2_ASAP7_75t_R u_cell (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clk)
+  );
+
 endmodule

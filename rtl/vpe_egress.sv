@@ -21,4 +21,146 @@ module vpe_egress
   output logic us_out_first,
   output logic [95:0] us_out_data
 );
+
+  localparam int LINE_W = VECTOR_W / LINES;
+  localparam logic [4:0] LAST_SLOT = 5'(EGRESS_DEPTH - 1);
+
+  // The buffer and the output register hold EGRESS_DEPTH + 1 vectors. Up to
+  // three more are accepted after credit falls, because the credit, ready and
+  // pin registers each add a cycle, so credit stops three short of capacity.
+  localparam logic [4:0] CREDIT_LIMIT = 5'(EGRESS_DEPTH + 1 - 3);
+
+  // result bus register
+  logic result_valid;
+  logic result_dir;
+  logic result_first;
+  logic [95:0] result_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      result_valid <= 1'b0;
+    end else begin
+      result_valid <= res_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (res_valid) begin
+      result_dir <= res_dir;
+      result_first <= res_first;
+      result_data <= res_data;
+    end
+  end
+
+  // buffer pointers
+  logic [4:0] write_pointer;
+  logic [4:0] read_pointer;
+  logic [4:0] occupancy;
+  logic load;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= 5'd0;
+      read_pointer <= 5'd0;
+      occupancy <= 5'd0;
+    end else begin
+      if (result_valid) begin
+        write_pointer <= write_pointer == LAST_SLOT ? 5'd0 : write_pointer + 5'd1;
+      end
+      if (load) begin
+        read_pointer <= read_pointer == LAST_SLOT ? 5'd0 : read_pointer + 5'd1;
+      end
+      occupancy <= occupancy + 5'(result_valid) - 5'(load);
+    end
+  end
+
+  // entry direction and first flag
+  logic entry_dir [EGRESS_DEPTH];
+  logic entry_first [EGRESS_DEPTH];
+  logic head_dir;
+  logic head_first;
+  logic [95:0] head_data;
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < EGRESS_DEPTH; slot++) begin
+      if (result_valid && write_pointer == 5'(slot)) begin
+        entry_dir[slot] <= result_dir;
+        entry_first[slot] <= result_first;
+      end
+    end
+  end
+
+  // head of the buffer
+  assign head_dir = entry_dir[read_pointer];
+  assign head_first = entry_first[read_pointer];
+
+  // entry data, one slice per line
+  for (genvar line = 0; line < LINES; line++) begin : line_slice
+    logic [LINE_W-1:0] entry [EGRESS_DEPTH];
+
+    always_ff @(posedge clk) begin
+      for (int slot = 0; slot < EGRESS_DEPTH; slot++) begin
+        if (result_valid && write_pointer == 5'(slot)) begin
+          entry[slot] <= result_data[LINE_W*line +: LINE_W];
+        end
+      end
+    end
+
+    assign head_data[LINE_W*line +: LINE_W] = entry[read_pointer];
+  end
+
+  // output registers
+  logic ds_valid;
+  logic us_valid;
+  logic stalled;
+  logic transfer;
+
+  // The output ready inputs reach the hold enables and the read pointer
+  // directly, so that a vector can leave in every cycle.
+  assign stalled = (ds_valid & !ds_out_ready) | (us_valid & !us_out_ready);
+  assign transfer = (ds_valid & ds_out_ready) | (us_valid & us_out_ready);
+  assign load = (occupancy != 5'd0) & !stalled;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ds_valid <= 1'b0;
+      us_valid <= 1'b0;
+    end else begin
+      ds_valid <= (ds_valid & !ds_out_ready) | (load & !head_dir);
+      us_valid <= (us_valid & !us_out_ready) | (load & head_dir);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load && !head_dir) begin
+      ds_out_first <= head_first;
+      ds_out_data <= head_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load && head_dir) begin
+      us_out_first <= head_first;
+      us_out_data <= head_data;
+    end
+  end
+
+  // Valid falls with the reset itself, so that no vector leaves at the edge
+  // that resets the buffer.
+  assign ds_out_valid = ds_valid & rst_n;
+  assign us_out_valid = us_valid & rst_n;
+
+  // credit
+  logic [4:0] outstanding;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      outstanding <= 5'd0;
+      credit_ok <= 1'b0;
+    end else begin
+      outstanding <= outstanding + 5'(accept) - 5'(transfer);
+      credit_ok <= outstanding + 5'(accept) <= CREDIT_LIMIT;
+    end
+  end
+
 endmodule

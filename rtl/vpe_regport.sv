@@ -18,4 +18,116 @@ module vpe_regport (
   input  logic xidle,
   input  logic [31:0] xrdata
 );
+
+  typedef enum logic [1:0] {
+    IDLE,
+    CROSS,
+    RELEASE
+  } state_t;
+
+  state_t state;
+  logic core_ready;
+  logic ack_sync;
+  logic idle_sync;
+  logic [1:0] idle_count;
+  logic core_free;
+  logic local_access;
+  logic [31:0] local_rdata;
+
+  // crossing synchronizers
+  vpe_sync u_core_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (core_rst_n),
+    .q     (core_ready)
+  );
+
+  vpe_sync u_ack_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (xack),
+    .q     (ack_sync)
+  );
+
+  vpe_sync u_idle_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (xidle),
+    .q     (idle_sync)
+  );
+
+  // core side quiet
+  // The count restarts with this domain's reset, so an acknowledge left over from an access cut short by
+  // that reset is never taken for a new one.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      idle_count <= '0;
+    end else if (!idle_sync) begin
+      idle_count <= '0;
+    end else if (idle_count != 2'd2) begin
+      idle_count <= idle_count + 2'd1;
+    end
+  end
+
+  assign core_free = core_ready & (idle_count == 2'd2) & ~ack_sync;
+
+  // local status
+  assign local_access = reg_addr[15];
+  assign local_rdata = (reg_addr == 16'h8000 && !reg_write) ? {31'd0, ~core_ready} : 32'd0;
+
+  // handshake
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      reg_ack <= 1'b0;
+      xreq <= 1'b0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (reg_req && local_access) begin
+            reg_ack <= 1'b1;
+            state <= RELEASE;
+          end else if (reg_req && core_free) begin
+            xreq <= 1'b1;
+            state <= CROSS;
+          end
+        end
+        CROSS: begin
+          if (ack_sync) begin
+            xreq <= 1'b0;
+            reg_ack <= 1'b1;
+            state <= RELEASE;
+          end
+        end
+        RELEASE: begin
+          if (!reg_req) begin
+            reg_ack <= 1'b0;
+            state <= IDLE;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // crossing request fields
+  always_ff @(posedge clk) begin
+    if (state == IDLE && reg_req && !local_access && core_free) begin
+      xwrite <= reg_write;
+      xaddr <= reg_addr;
+      xwdata <= reg_wdata;
+    end
+  end
+
+  // read data
+  always_ff @(posedge clk) begin
+    if (state == IDLE && reg_req && local_access) begin
+      reg_rdata <= local_rdata;
+    end else if (state == CROSS && ack_sync) begin
+      reg_rdata <= xrdata;
+    end
+  end
+
 endmodule

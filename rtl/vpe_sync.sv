@@ -6,4 +6,18 @@ module vpe_sync #(
   input  logic d,
   output logic q
 );
+
+  logic meta;
+
+  // Plain data synchronizers tie rst_n high. Reset synchronizers use it as the only asynchronous reset in the design.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      meta <= RESET_VALUE;
+      q <= RESET_VALUE;
+    end else begin
+      meta <= d;
+      q <= meta;
+    end
+  end
+
 endmodule
