@@ -6,4 +6,14 @@ module vpe_sram_2048x39 (
   input  logic [38:0] wdata,
   output logic [38:0] rdata
 );
+
+  fakeram7_2048x39 u_macro (
+    .clk(clk),
+    .ce_in(enable),
+    .we_in(write),
+    .addr_in(addr),
+    .wd_in(wdata),
+    .rd_out(rdata)
+  );
+
 endmodule
