@@ -6,4 +6,14 @@ module vpe_sram_256x128 (
   input  logic [127:0] wdata,
   output logic [127:0] rdata
 );
+
+  fakeram_256x128 macro (
+    .clk(clk),
+    .ce_in(enable),
+    .we_in(write),
+    .addr_in(addr),
+    .wd_in(wdata),
+    .rd_out(rdata)
+  );
+
 endmodule
