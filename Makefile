@@ -1,0 +1,110 @@
+LEVEL ?= vpe_lane
+THREADS ?= 8
+BUILD ?= build
+
+export FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export FLOW_DIR := flow
+export BUILD
+export THREADS
+
+include flow/rtl_files.mk
+include flow/$(LEVEL).mk
+
+export DESIGN := $(LEVEL)
+export OUT := $(BUILD)/$(LEVEL)
+export SDC := constraints/$(LEVEL).sdc
+export RTL := $($(LEVEL)_RTL)
+
+YOSYS := yosys
+OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+PYTHON_ODB := openroad -no_init -no_splash -python -exit
+
+.PHONY: synth floorplan pdn place scan abstract flow check-floorplan check-floorplan-fault \
+	image ci-flow ci clean FORCE
+.DELETE_ON_ERROR:
+
+# stamps
+# A stage reruns when the content of one of its inputs changed, not its time. Each level keeps a
+# stamp for every input, holding its hash, which is rewritten only when the hash differs.
+$(OUT)/hash/%.sha: % FORCE
+	@mkdir -p $(@D)
+	@hash=$$(sha256sum $< | cut -d' ' -f1); \
+	if [ "$$hash" != "$$(cat $@ 2>/dev/null)" ]; then echo $$hash > $@.$$$$ && mv $@.$$$$ $@; fi
+
+stamps = $(addprefix $(OUT)/hash/,$(addsuffix .sha,$(1)))
+
+SETTINGS := flow/$(LEVEL).mk flow/rtl_files.mk
+ODB_COMMON := flow/platform.tcl $(SETTINGS)
+BLOCK_VIEWS := $(foreach block,$(BLOCKS),$(BUILD)/$(block)/$(block).lef $(BUILD)/$(block)/$(block).lib)
+
+# synthesis
+$(OUT)/1_synth.v: $(call stamps,flow/synth.tcl $(SETTINGS) $(RTL))
+	@mkdir -p $(OUT)/reports $(OUT)/logs
+	$(YOSYS) -q -c flow/synth.tcl -l $(OUT)/logs/1_synth.log
+
+# floorplan, macros, pins and taps
+$(OUT)/2_floorplan.odb: $(call stamps,flow/floorplan.tcl flow/$(LEVEL)_floorplan.tcl $(ODB_COMMON) $(OUT)/1_synth.v $(BLOCK_VIEWS))
+	$(OPENROAD) -log $(OUT)/logs/2_floorplan.log flow/floorplan.tcl
+
+# power grid
+$(OUT)/3_pdn.odb: $(call stamps,flow/pdn.tcl $(ODB_COMMON) $(OUT)/2_floorplan.odb)
+	$(OPENROAD) -log $(OUT)/logs/3_pdn.log flow/pdn.tcl
+
+# global placement
+$(OUT)/4_place.odb: $(call stamps,flow/place.tcl $(ODB_COMMON) $(SDC) $(OUT)/3_pdn.odb)
+	$(OPENROAD) -log $(OUT)/logs/4_place.log flow/place.tcl
+
+# scan cells and chains
+$(OUT)/5_scan.odb: $(call stamps,flow/scan.tcl $(ODB_COMMON) $(SDC) $(OUT)/4_place.odb)
+	$(OPENROAD) -log $(OUT)/logs/5_scan.log flow/scan.tcl
+
+# block views for the level above
+$(OUT)/$(LEVEL).lef $(OUT)/$(LEVEL).lib &: $(call stamps,flow/abstract.tcl $(ODB_COMMON) $(SDC) $(OUT)/5_scan.odb)
+	$(OPENROAD) -log $(OUT)/logs/abstract.log flow/abstract.tcl
+
+# views of the blocks a level instantiates
+# The block's own make decides whether its views are out of date.
+$(BUILD)/%.lef $(BUILD)/%.lib: FORCE
+	$(MAKE) abstract LEVEL=$(notdir $(@D))
+
+synth: $(OUT)/1_synth.v
+floorplan: $(OUT)/2_floorplan.odb
+pdn: $(OUT)/3_pdn.odb
+place: $(OUT)/4_place.odb
+scan: $(OUT)/5_scan.odb
+abstract: $(OUT)/$(LEVEL).lef $(OUT)/$(LEVEL).lib
+flow: scan
+
+# floorplan and scan targets
+check-floorplan: $(OUT)/5_scan.odb
+	$(PYTHON_ODB) flow/check_floorplan.py $(LEVEL) $(OUT)/5_scan.odb
+
+# The check must reject a database that breaks its rules. The bad copy moves a port off its edge,
+# turns a macro and joins two scan chains, and the target passes only when all three are reported.
+check-floorplan-fault: $(OUT)/5_scan.odb
+	$(OPENROAD) -log $(OUT)/logs/bad_floorplan.log flow/bad_floorplan.tcl
+	@if $(PYTHON_ODB) flow/check_floorplan.py $(LEVEL) $(OUT)/bad_floorplan.odb > $(OUT)/logs/bad_floorplan_check.log 2>&1; then \
+		echo "check_floorplan.py passed a bad floorplan"; exit 1; fi
+	@for rule in "not on the" "orientation" "chain"; do \
+		grep -q "$$rule" $(OUT)/logs/bad_floorplan_check.log || { echo "check_floorplan.py missed: $$rule"; exit 1; }; done
+	@echo "check_floorplan.py rejected the bad floorplan"
+
+image: $(OUT)/5_scan.odb
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(OUT)/logs/image.log flow/image.tcl
+
+# continuous integration
+ci-flow:
+	$(MAKE) scan check-floorplan check-floorplan-fault LEVEL=vpe_lane
+
+ci: ci-flow
+	signoff run signoff/vpe_lane.toml --only lock,design,bench
+	signoff run signoff/vpe_top.toml --only lock,design,bench
+	signoff run signoff/vpe_lane.toml --early $(BUILD)/vpe_lane/5_scan.odb
+	$(MAKE) synth LEVEL=vpe_top
+	signoff run signoff/vpe_top.toml --early $(BUILD)/vpe_top/1_synth.v
+
+clean:
+	rm -rf $(OUT)
+
+FORCE:

@@ -1,0 +1,107 @@
+set mode $::env(SIGNOFF_MODE)
+if {$mode ni {func bist shift}} {
+  error "vpe_top.sdc: unknown mode $mode"
+}
+
+# core clock
+if {$mode eq "shift"} {
+  set core_period 10000
+} else {
+  set core_period 889
+}
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+set_clock_uncertainty -setup 27 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
+# register clock
+create_clock -name clk_reg -period 10000 [get_ports clk_reg]
+set_clock_uncertainty -setup 300 [get_clocks clk_reg]
+set_clock_uncertainty -hold 10 [get_clocks clk_reg]
+
+# derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The error-buffer SRAM has a typical view only, so its own delays carry 10% on each side.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_2048x39]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_2048x39]
+
+# test inputs
+# Functional and BIST timing hold scan and test mode off. BIST select comes from a register inside the
+# block, so the bist mode differs from func only in the name its reports carry.
+if {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports test_mode]
+} else {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# port groups
+set stream_ports [get_ports {ds_* us_*}]
+set error_ports [get_ports err_*]
+set register_ports [get_ports reg_*]
+set core_scan_ports {}
+set reg_scan_ports {}
+foreach port [get_ports {scan_in* scan_out*}] {
+  if {[get_name $port] in {scan_in[15] scan_out[15]}} {
+    lappend reg_scan_ports $port
+  } else {
+    lappend core_scan_ports $port
+  }
+}
+
+proc set_port_budget {outside budget ports} {
+  foreach port $ports {
+    if {[get_property $port direction] eq "input"} {
+      set_input_delay {*}$outside -max $budget $port
+      set_input_delay {*}$outside -min 0 $port
+    } else {
+      set_output_delay {*}$outside -max $budget $port
+      set_output_delay {*}$outside -min 0 $port
+    }
+  }
+}
+
+# port budgets against the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk_core]
+set reg_outside [at_mean_arrival clk_reg]
+
+if {$mode eq "shift"} {
+  # every port in scan shift
+  set_port_budget $core_outside 4000 [concat $stream_ports $error_ports $core_scan_ports [get_ports {scan_en test_mode}]]
+  set_port_budget $reg_outside 4000 [concat $register_ports $reg_scan_ports]
+} else {
+  # tone-vector streams
+  set_port_budget $core_outside 311 $stream_ports
+
+  # error stream
+  set_port_budget $core_outside 445 $error_ports
+
+  # register port
+  set_port_budget $reg_outside 4000 $register_ports
+
+  # scan ports
+  # The chains stay wired at speed, so their ports keep the shift budget of 40% of the period.
+  set_port_budget $core_outside [expr {0.4 * $core_period}] $core_scan_ports
+  set_port_budget $reg_outside 4000 $reg_scan_ports
+}
+
+# asynchronous resets
+# Both resets are asserted asynchronously and released through two-flop synchronizers, so the
+# pins are bounded to one core period and have no hold requirement.
+set_max_delay -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}] 889
+set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
+
+# register handshake crossings
+# Every path between the two clocks is the request, acknowledge, idle or core-reset status bit into a
+# two-flop synchronizer, or address and data words held stable while the handshake runs. Each path is
+# bounded to one core period, which keeps the bits of a word well inside the synchronizer delay.
+set_max_delay -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core] 889
+set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg] 889
+set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]

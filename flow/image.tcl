@@ -1,0 +1,7 @@
+source $::env(FLOW_DIR)/platform.tcl
+
+read_db $out/5_scan.odb
+
+# layout picture
+# The supply nets are hidden, so the macros, cells and pins can be seen.
+save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} $out/$design.png

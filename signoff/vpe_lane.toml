@@ -1,0 +1,50 @@
+include = "signoff/vpe_lane.limits.toml"
+design = "designs/vpe_lane.json"
+
+[files]
+synth = "build/vpe_lane/1_synth.v"
+odb = "build/vpe_lane/6_final.odb"
+gds = "build/vpe_lane/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/fakeram_256x128.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vpe_lane.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vpe_lane.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/vpe_lane.sdc"]
+
+# lane ports face the top's bus registers
+[[timing.port]]
+name = ["vec_*", "upd_*", "cfg_*", "bist_*", "busy"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow after synthesis"
+
+[power]
+workload = "test=workload"

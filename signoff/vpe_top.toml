@@ -1,0 +1,43 @@
+include = "signoff/vpe_top.limits.toml"
+design = "designs/vpe_top.json"
+patience = 4
+
+[files]
+synth = "build/vpe_top/1_synth.v"
+odb = "build/vpe_top/6_final.odb"
+gds = "build/vpe_top/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["tb/fakeram7_2048x39.sv"]
+
+[[macro]]
+name = "vpe_lane"
+lef = "build/vpe_lane/vpe_lane.lef"
+gds = "build/vpe_lane/6_final.gds"
+lib = { slow = "build/vpe_lane/vpe_lane_slow.lib", typical = "build/vpe_lane/vpe_lane_typical.lib", fast = "build/vpe_lane/vpe_lane_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vpe_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vpe_top.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/vpe_top.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and the top's own chains are added by the flow after synthesis"
+
+[power]
+workload = "test=workload"

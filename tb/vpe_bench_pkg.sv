@@ -1,0 +1,34 @@
+package vpe_bench_pkg;
+
+  // memory model faults and enable counts
+  // Each model instance takes a number at time zero. While faults are armed, reads of fault_address in every
+  // instance whose bit is set in its mask return one bit inverted, and writes are unaffected.
+  int bank_count = 0;
+  int buffer_count = 0;
+  longint bank_enables = 0;
+  longint buffer_enables = 0;
+  bit faults_armed = 1'b0;
+  logic [15:0] bank_fault_mask = '0;
+  logic [1:0] buffer_fault_mask = '0;
+  int bank_fault_address = 255;
+  int buffer_fault_address = 2047;
+
+  function automatic int take_bank_number();
+    bank_count = bank_count + 1;
+    return bank_count - 1;
+  endfunction
+
+  function automatic int take_buffer_number();
+    buffer_count = buffer_count + 1;
+    return buffer_count - 1;
+  endfunction
+
+  function automatic void count_bank_enable();
+    bank_enables = bank_enables + 1;
+  endfunction
+
+  function automatic void count_buffer_enable();
+    buffer_enables = buffer_enables + 1;
+  endfunction
+
+endpackage
