@@ -132,7 +132,7 @@ Downstream vectors are multiplied by the tone's precoder and upstream vectors by
 
 Results leave in the order in which their vectors were transferred, over both directions together. The result of a downstream vector is presented on ``ds_out`` and the result of an upstream vector on ``us_out``, with ``_first`` copied from the input. Because the order is shared, a stalled output also holds back results of the other direction. An output keeps valid, first and data stable until the transfer, and a new result can be presented at the edge of a transfer. ``ds_out_ready`` and ``us_out_ready`` act in the same cycle. Nothing else in the engine responds to an input within the cycle.
 
-With the output ready high, a result leaves 15 cycles after its vector, counted from the edge that transfers the vector to the edge that transfers the result. The bound is 16. A vector that would reach its lane fewer than four cycles after the lane's previous vector, as after a short symbol ended by ``_first``, waits up to three cycles more.
+With the output ready high, a result leaves 16 cycles after its vector, counted from the edge that transfers the vector to the edge that transfers the result. The bound is 16. A vector that would reach its lane fewer than four cycles after the lane's previous vector, as after a short symbol ended by ``_first``, waits up to three cycles more.
 
 The input readies are low while the core is in reset, while the lanes initialize their coefficients, from the start of a memory test until its end, while the output buffer has no free entry, and while the ingress is serving the other direction.
 

@@ -191,18 +191,20 @@ Cycle 0 begins at the edge that transfers the vector at the input port, and the 
      - Bank output, captured into the row register at the end of the cycle.
    * - 4 to 7
      - Rows 0 to 3 issued to the MAC array.
-   * - 7 to 10
-     - Row sums, each three cycles after its issue.
-   * - 11
-     - Lane output register after rounding and saturation.
+   * - 5 to 8
+     - Operand register at the MAC array input.
+   * - 8 to 11
+     - Row sums, each four cycles after its issue.
    * - 12
-     - Result bus register in the egress.
+     - Lane output register after rounding and saturation.
    * - 13
-     - Egress buffer.
+     - Result bus register in the egress.
    * - 14
+     - Egress buffer.
+   * - 15
      - Output register. The result is presented at the output port.
 
-With the output ready high, the result leaves at the edge that ends cycle 14, which is 15 cycles after the input transfer and within the bound of 16. Each lane receives one vector in four cycles at most, and a lane does not stall a vector, because precoding has priority on the banks and on the MAC array. Consecutive tones go to different lanes. When a ``_first`` flag ends a short symbol, or the direction changes after an incomplete symbol, the next vector can be due at a lane that received one fewer than four cycles before. The ingress then holds it in a small buffer until four cycles have passed, and the input ready falls while that buffer drains. Such a vector meets contention for its lane and waits up to three cycles, so its latency can reach 18 cycles.
+With the output ready high, the result leaves at the edge that ends cycle 15, which is 16 cycles after the input transfer and meets the bound of 16. Each lane receives one vector in four cycles at most, and a lane does not stall a vector, because precoding has priority on the banks and on the MAC array. Consecutive tones go to different lanes. When a ``_first`` flag ends a short symbol, or the direction changes after an incomplete symbol, the next vector can be due at a lane that received one fewer than four cycles before. The ingress then holds it in a small buffer until four cycles have passed, and the input ready falls while that buffer drains. Such a vector meets contention for its lane and waits up to three cycles, so its latency can reach 19 cycles.
 
 Update pipeline
 ~~~~~~~~~~~~~~~
@@ -227,18 +229,18 @@ A request reaches a lane in two beats on consecutive cycles. The update is accep
      - Pass 1 issues rows 0 to 3 and forms w = P u from the row sums.
    * - s+7 to s+10
      - Pass 2 issues rows 0 to 3 and forms z = v^T P from the products.
-   * - s+10
+   * - s+11
      - d formed from the pass 1 results.
-   * - s+10 to s+21
-     - Reciprocal, 11 cycles.
+   * - s+11 to s+21
+     - Reciprocal, 10 cycles.
    * - s+21 to s+26
      - s_r = w_r q from one complex multiplier, one row after another, ready at s+23+r.
    * - s+23 to s+26
      - Pass 3 issues row r at s+23+r with the products s_r z_k.
-   * - s+30
+   * - s+32
      - Subtraction and saturation done, all four rows written in one bank write cycle.
 
-The write falls 32 cycles after the first request beat, within the bound of 40. ``upd_done`` or ``upd_drop`` pulses for one cycle in the cycle of the write or later.
+The write falls 34 cycles after the first request beat, within the bound of 40. ``upd_done`` or ``upd_drop`` pulses for one cycle in the cycle of the write or later.
 
 Update slot schedule
 ~~~~~~~~~~~~~~~~~~~~
@@ -267,7 +269,7 @@ The cycle model ``model/vpe_schedule.py`` checks the schedule against the latenc
 Smaller array
 ~~~~~~~~~~~~~
 
-Two MAC cells (C = 2) are the accepted smaller size. This revision is not built with it. Each row then takes two issue slots, the ingress accepts one vector every two cycles, and an update takes 24 slots with starts 24 cycles apart. The four rows of a vector take eight cycles, and the tone-vector path takes 19 of 20 cycles.
+Two MAC cells (C = 2) are the accepted smaller size. This revision is not built with it. Each row then takes two issue slots, the ingress accepts one vector every two cycles, and an update takes 24 slots with starts 24 cycles apart. The four rows of a vector take eight cycles, and the tone-vector path takes 20 of 20 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -286,10 +288,10 @@ Two MAC cells (C = 2) are the accepted smaller size. This revision is not built 
      - s+35 to s+42
      - s+43 to s+50
    * - Bank write
-     - s+46
+     - s+48
      - s+53
    * - From the first request beat
-     - 48 cycles
+     - 50 cycles
      - 55 cycles
 
 Both tile the 24 residues modulo 24. The earlier schedule misses the bound of 54 cycles once the two request beats are counted, and it writes before the subtraction of its last row is done. With C = 2, two updates are in flight at most.

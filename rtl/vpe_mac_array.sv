@@ -19,10 +19,14 @@ module vpe_mac_array
   localparam int PRODUCT_W = 2 * WIDE_W + 1;
   localparam int SUM_W = PRODUCT_W + 2;
 
+  logic operand_valid;
   logic valid_first;
   logic valid_second;
+  logic [TAG_W-1:0] operand_tag;
   logic [TAG_W-1:0] tag_first;
   logic [TAG_W-1:0] tag_second;
+  logic [4*2*WIDE_W-1:0] operand_a;
+  logic [4*2*WIDE_W-1:0] operand_b;
 
   logic [4*2*PRODUCT_W-1:0] products;
   logic [MAC_CELLS-1:0][SUM_W-1:0] terms_re;
@@ -35,18 +39,29 @@ module vpe_mac_array
   // valid and tag
   always_ff @(posedge clk)
     if (!rst_n) begin
+      operand_valid <= 1'b0;
       valid_first <= 1'b0;
       valid_second <= 1'b0;
       result_valid <= 1'b0;
     end else begin
-      valid_first <= issue_valid;
+      operand_valid <= issue_valid;
+      valid_first <= operand_valid;
       valid_second <= valid_first;
       result_valid <= valid_second;
     end
 
+  // The issue selects settle late in the cycle, so the operands are registered and the multiplier
+  // starts at a flop.
+  always_ff @(posedge clk)
+    if (issue_valid) begin
+      operand_tag <= issue_tag;
+      operand_a <= issue_a;
+      operand_b <= issue_b;
+    end
+
   always_ff @(posedge clk) begin
-    if (issue_valid)
-      tag_first <= issue_tag;
+    if (operand_valid)
+      tag_first <= operand_tag;
     if (valid_first)
       tag_second <= tag_first;
     if (valid_second)
@@ -57,9 +72,9 @@ module vpe_mac_array
   for (genvar k = 0; k < MAC_CELLS; k++) begin : mac_cell
     vpe_cmul multiplier (
       .clk(clk),
-      .enable(issue_valid),
-      .a(issue_a[k*OPERAND_W +: OPERAND_W]),
-      .b(issue_b[k*OPERAND_W +: OPERAND_W]),
+      .enable(operand_valid),
+      .a(operand_a[k*OPERAND_W +: OPERAND_W]),
+      .b(operand_b[k*OPERAND_W +: OPERAND_W]),
       .product(products[k*2*PRODUCT_W +: 2*PRODUCT_W])
     );
   end

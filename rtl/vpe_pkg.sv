@@ -20,8 +20,8 @@ package vpe_pkg;
   parameter int ERR_W = 39;
 
   // array and reciprocal
-  parameter int MAC_LATENCY = 3;
-  parameter int RECIP_LATENCY = 11;
+  parameter int MAC_LATENCY = 4;
+  parameter int RECIP_LATENCY = 10;
   parameter int UPDATE_CONTEXTS = 3;
   parameter int UPDATE_SPACING = 48 / MAC_CELLS;
 

@@ -45,8 +45,8 @@ module vpe_recip
   logic [RECIP_LATENCY:1] load;
   logic [TAG_W-1:0] tag [1:RECIP_LATENCY];
   logic [2*WIDE_W-1:0] d_delay [1:8];
-  logic [3:0] shift_delay [3:10];
-  logic singular_delay [3:10];
+  logic [3:0] shift_delay [3:9];
+  logic singular_delay [3:9];
   logic [MANTISSA_W-1:0] mantissa_delay [3:4];
   logic [SEED_W-1:0] seed_delay [4:6];
 
@@ -141,7 +141,7 @@ module vpe_recip
     end
 
   always_ff @(posedge clk)
-    for (int k = 4; k <= 10; k++)
+    for (int k = 4; k <= 9; k++)
       if (load[k]) begin
         singular_delay[k] <= singular_delay[k-1];
         shift_delay[k] <= shift_delay[k-1];
@@ -292,7 +292,7 @@ module vpe_recip
       quotient_partial_im <= quotient_kept_im;
     end
 
-  // rounded quotient
+  // rounded quotient, shifted by e - 12
   logic [1:0][QUOTIENT_W-1:0] quotient_pair_re;
   logic [1:0][QUOTIENT_W-1:0] quotient_pair_im;
   logic [QUOTIENT_W-1:0] rounded_re;
@@ -308,13 +308,8 @@ module vpe_recip
     .rows_out(quotient_pair_im)
   );
 
-  always_ff @(posedge clk)
-    if (load[10]) begin
-      rounded_re <= quotient_pair_re[0] + quotient_pair_re[1];
-      rounded_im <= quotient_pair_im[0] + quotient_pair_im[1];
-    end
-
-  // shift by e - 12
+  assign rounded_re = quotient_pair_re[0] + quotient_pair_re[1];
+  assign rounded_im = quotient_pair_im[0] + quotient_pair_im[1];
 
   // Every part of q stays below 2^17 in magnitude once the norm reaches the threshold, so the
   // model's saturation to 18 bits never acts and is left out.
@@ -323,13 +318,13 @@ module vpe_recip
   logic [2*WIDE_W-1:0] quotient;
   logic singular;
 
-  assign shifted_re = WIDE_W'($signed(rounded_re) >>> (5'(shift_delay[10]) + 5'd12));
-  assign shifted_im = WIDE_W'($signed(rounded_im) >>> (5'(shift_delay[10]) + 5'd12));
+  assign shifted_re = WIDE_W'($signed(rounded_re) >>> (5'(shift_delay[9]) + 5'd12));
+  assign shifted_im = WIDE_W'($signed(rounded_im) >>> (5'(shift_delay[9]) + 5'd12));
 
   always_ff @(posedge clk)
-    if (load[11]) begin
-      singular <= singular_delay[10];
-      quotient <= singular_delay[10] ? '0 : {shifted_im, shifted_re};
+    if (load[10]) begin
+      singular <= singular_delay[9];
+      quotient <= singular_delay[9] ? '0 : {shifted_im, shifted_re};
     end
 
   assign out_valid = valid[RECIP_LATENCY];

@@ -368,12 +368,10 @@ module vpe_update
   logic sequence_last;
   logic [RECIP_LATENCY-1:1] recip_pending;
   logic [1:0] recip_pending_context [1:RECIP_LATENCY-1];
-  logic [2*WIDE_W-1:0] q_hold;
   logic multiply_in_valid;
   logic [1:0] multiply_in_context;
   logic [1:0] multiply_in_row;
   logic [2*WIDE_W-1:0] multiply_in_w;
-  logic [2*WIDE_W-1:0] multiply_in_q;
   logic multiply_stage_valid;
   logic [1:0] multiply_stage_context;
   logic [1:0] multiply_stage_row;
@@ -386,7 +384,6 @@ module vpe_update
 
   assign multiply_start = recip_out_valid & ~recip_out_singular;
   assign multiply_in_valid = multiply_start | sequence_active;
-  assign multiply_in_q = sequence_active ? q_hold : recip_out_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -463,9 +460,6 @@ module vpe_update
   end
 
   always_ff @(posedge clk) begin
-    if (multiply_start) begin
-      q_hold <= recip_out_q;
-    end
     if (multiply_in_valid) begin
       multiply_stage_context <= multiply_in_context;
       multiply_stage_row <= multiply_in_row;
@@ -476,11 +470,12 @@ module vpe_update
     end
   end
 
-  // q goes to the multiplicand side, where the first stage is shorter, because it passes a select
+  // q is taken straight from the reciprocal's output register for all four rows. Pass 1 of one context
+  // ends at least four issue slots after that of another, so the next q cannot arrive before the last row.
   vpe_cmul scale_multiplier (
     .clk(clk),
     .enable(multiply_in_valid | multiply_stage_valid),
-    .a(multiply_in_q),
+    .a(recip_out_q),
     .b(multiply_in_w),
     .product(multiply_product)
   );
@@ -693,10 +688,14 @@ module vpe_update
   // correction for the scale carry, z = 2^17 and the pass 3 rounding constant
   logic side1_valid;
   logic side2_valid;
+  logic side3_valid;
   logic [CONTEXTS-1:0] side1_select;
+  logic [CONTEXTS-1:0] side2_select;
   logic [2*WIDE_W-1:0] side1_scale;
   logic [2*WIDE_W-1:0] side2_scale;
+  logic [2*WIDE_W-1:0] side3_scale;
   logic [1:0] side1_carry;
+  logic [1:0] side2_carry;
   logic [4*2*CORRECTION_W-1:0] carry_term;
   logic [7:0] z_limit;
   logic [4*2*CORRECTION_W-1:0] correction;
@@ -705,12 +704,15 @@ module vpe_update
     if (!rst_n) begin
       side1_valid <= 1'b0;
       side2_valid <= 1'b0;
+      side3_valid <= 1'b0;
     end else begin
       side1_valid <= issue_pass3;
       side2_valid <= side1_valid;
+      side3_valid <= side2_valid;
     end
   end
 
+  // held to meet the pass 3 products
   always_ff @(posedge clk) begin
     if (issue_pass3) begin
       side1_scale <= scale_register | bypass_operand;
@@ -719,19 +721,24 @@ module vpe_update
     end
     if (side1_valid) begin
       side2_scale <= side1_scale;
+      side2_carry <= side1_carry;
+      side2_select <= side1_select;
+    end
+    if (side2_valid) begin
+      side3_scale <= side2_scale;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (side1_valid) begin
+    if (side2_valid) begin
       logic [4*2*Z_W-1:0] z;
       logic [1:0] carry;
       z = '0;
       for (int i = 0; i < CONTEXTS; i++) begin
-        z |= {4*2*Z_W{side1_select[i]}} & context_uz[i];
+        z |= {4*2*Z_W{side2_select[i]}} & context_uz[i];
       end
-      carry[0] = side1_carry[0] & (side1_scale[WIDE_W-1:0] != {1'b0, {(WIDE_W-1){1'b1}}});
-      carry[1] = side1_carry[1] & (side1_scale[2*WIDE_W-1:WIDE_W] != {1'b0, {(WIDE_W-1){1'b1}}});
+      carry[0] = side2_carry[0] & (side2_scale[WIDE_W-1:0] != {1'b0, {(WIDE_W-1){1'b1}}});
+      carry[1] = side2_carry[1] & (side2_scale[2*WIDE_W-1:WIDE_W] != {1'b0, {(WIDE_W-1){1'b1}}});
       for (int k = 0; k < 4; k++) begin
         logic [CORRECTION_W-1:0] z_re;
         logic [CORRECTION_W-1:0] z_im;
@@ -746,11 +753,11 @@ module vpe_update
   end
 
   always_ff @(posedge clk) begin
-    if (side2_valid) begin
+    if (side3_valid) begin
       logic [CORRECTION_W-1:0] a_re;
       logic [CORRECTION_W-1:0] a_im;
-      a_re = {{(CORRECTION_W-WIDE_W){side2_scale[WIDE_W-1]}}, side2_scale[WIDE_W-1:0]};
-      a_im = {{(CORRECTION_W-WIDE_W){side2_scale[2*WIDE_W-1]}}, side2_scale[2*WIDE_W-1:WIDE_W]};
+      a_re = {{(CORRECTION_W-WIDE_W){side3_scale[WIDE_W-1]}}, side3_scale[WIDE_W-1:0]};
+      a_im = {{(CORRECTION_W-WIDE_W){side3_scale[2*WIDE_W-1]}}, side3_scale[2*WIDE_W-1:WIDE_W]};
       for (int k = 0; k < 4; k++) begin
         correction[2*CORRECTION_W*k +: CORRECTION_W] <= carry_term[2*CORRECTION_W*k +: CORRECTION_W] + ({CORRECTION_W{z_limit[2*k]}} & a_re) - ({CORRECTION_W{z_limit[2*k+1]}} & a_im);
         correction[2*CORRECTION_W*k+CORRECTION_W +: CORRECTION_W] <= carry_term[2*CORRECTION_W*k+CORRECTION_W +: CORRECTION_W] + ({CORRECTION_W{z_limit[2*k+1]}} & a_re) + ({CORRECTION_W{z_limit[2*k]}} & a_im);
@@ -773,9 +780,21 @@ module vpe_update
     end
   end
 
+  // The row under subtraction is registered beside its delta. When the previous row of the same
+  // context is written back in this cycle, the rows shift, so the row is taken from the next position.
   always_ff @(posedge clk) begin
     if (pass3_result) begin
+      logic [ROW_W-1:0] row;
+      row = '0;
+      for (int i = 0; i < CONTEXTS; i++) begin
+        if (delta_valid & delta_select[i]) begin
+          row |= {ROW_W{result_select[i]}} & context_rows[i][2*ROW_W-1:ROW_W];
+        end else begin
+          row |= {ROW_W{result_select[i]}} & context_rows[i][ROW_W-1:0];
+        end
+      end
       delta_select <= result_select;
+      old_row <= row;
       for (int p = 0; p < 8; p++) begin
         logic [37:0] total;
         total = {result_product[37*p+36], result_product[37*p +: 37]} + {{(38-CORRECTION_W){correction[CORRECTION_W*p+CORRECTION_W-1]}}, correction[CORRECTION_W*p +: CORRECTION_W]};
@@ -785,10 +804,6 @@ module vpe_update
   end
 
   always_comb begin
-    old_row = '0;
-    for (int i = 0; i < CONTEXTS; i++) begin
-      old_row |= {ROW_W{delta_select[i]}} & context_rows[i][ROW_W-1:0];
-    end
     for (int p = 0; p < 8; p++) begin
       new_row[COEF_W*p +: COEF_W] = subtract_coefficient(old_row[COEF_W*p +: COEF_W], delta[DELTA_W*p +: DELTA_W]);
     end

@@ -110,15 +110,15 @@ module vpe_vector_path
   end
 
   // row issue
-  logic [2:0] flight;
+  logic [MAC_LATENCY-1:0] flight;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       issue_stage <= 4'd0;
-      flight <= 3'd0;
+      flight <= '0;
     end else begin
       issue_stage <= {issue_stage[2:0], capture_valid};
-      flight <= {flight[1:0], issue_valid};
+      flight <= {flight[MAC_LATENCY-2:0], issue_valid};
     end
   end
 
