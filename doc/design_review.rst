@@ -20,7 +20,7 @@ The plan was reviewed against the requirements before design work began, and aga
    * - R2
      - Pass 3 at s+25 to s+28 used residues 3 and 4 twice and 11 and 0 never. Back-to-back updates collided, and a lane managed one update in 13 cycles.
      - high
-     - The 12 slots of an update tile the residues modulo 12, with pass 3 at s+23 to s+26 and the write at s+30. A fourth context is added if the reciprocal needs longer.
+     - The 12 slots of an update tile the residues modulo 12, with pass 3 at s+23 to s+26 and the write at s+32. With the array operands registered (latency 4) the reciprocal was shortened to 10 cycles to keep pass 3 on these slots.
      - ``model/vpe_schedule.py``, ``test=workload`` (``update_interval_cycles``), update latency asserted in the bench.
    * - R3
      - A lane core of 118.7 x 142.4 um above the 12 um south channel in a 168 um core left a north gap of 13.6 um, over the 12 um channel limit.
@@ -105,5 +105,5 @@ The plan was reviewed against the requirements before design work began, and aga
    * - S6
      - The first C = 2 schedule wrote at s+53, which is 55 cycles after the first request beat and over the bound of 54.
      - low
-     - The C = 2 schedule puts pass 2 at s+19 to s+26 and pass 3 at s+35 to s+42, with the write at s+46, 48 cycles after the first beat. C = 2 is not built in this revision.
+     - The C = 2 schedule puts pass 2 at s+19 to s+26 and pass 3 at s+35 to s+42, with the write at s+48, 50 cycles after the first beat. C = 2 is not built in this revision.
      - ``model/vpe_schedule.py`` only.

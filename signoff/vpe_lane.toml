@@ -22,12 +22,31 @@ sdc = ["constraints/vpe_lane.sdc"]
 name = "bist"
 sdc = ["constraints/vpe_lane.sdc"]
 
-# lane ports face the top's bus registers
+# lane ports face the top's registers in the south channel
 [[timing.port]]
-name = ["vec_*", "upd_*", "cfg_*", "bist_*", "busy"]
+name = ["vec_*", "upd_*", "cfg_*", "bist_*"]
 modes = ["func", "bist"]
-input_ns = [0.0, 0.35]
-output_ns = [0.0, 0.35]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+
+# reset from the last stage of the top's reset pipeline
+[[timing.port]]
+name = ["rst_core_n"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.2]
+
+# busy enables the lane's clock gate next to the top's clock root
+[[timing.port]]
+name = ["busy"]
+modes = ["func", "bist"]
+output_ns = [0.0, 0.7]
+
+# scan chains stay wired at speed
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func", "bist"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
 
 [[timing.port]]
 name = ["*"]

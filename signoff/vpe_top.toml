@@ -33,6 +33,13 @@ sdc = ["constraints/vpe_top.sdc"]
 name = "bist"
 sdc = ["constraints/vpe_top.sdc"]
 
+# scan chains stay wired at speed, with the shift budget
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func", "bist"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
