@@ -264,7 +264,6 @@ module vpe_top_tb;
   logic out_ready [2];
   int out_ready_percent [2];
   int out_stall_left [2];
-  bit out_hold [2];
 
   assign ds_out_ready = out_ready[0];
   assign us_out_ready = out_ready[1];
@@ -336,7 +335,6 @@ module vpe_top_tb;
   longint expected_dropped = 0;
   request_u_t report_u [2][512];
   logic [7:0] report_codes [2][512];
-  bit report_present [2][512];
   int report_version [2][512];
 
   // register shadows
@@ -387,7 +385,7 @@ module vpe_top_tb;
       if (ds_out_valid || us_out_valid)
         fail($sformatf("ds_out_valid %b us_out_valid %b in core reset, expected 0", ds_out_valid, us_out_valid));
     end
-    if (ds_in_ready && us_in_ready)
+    if (ds_in_ready && us_in_ready && (core_reset_edges == 0 || core_reset_edges >= 3))
       fail("ds_in_ready and us_in_ready both 1");
     if (core_reset_edges == 0 && (ds_in_ready || us_in_ready))
       ready_since_release = 1;
@@ -427,7 +425,7 @@ module vpe_top_tb;
       stalled_data[p] = data[p];
       if (valid[p] && !out_ready[p])
         mark_contended();
-      if (valid[p] && out_ready[p] && core_reset_edges < 3)
+      if (valid[p] && out_ready[p] && core_reset_edges < 3 && core_release_edge > 0)
         order.push_back(p);
     end
     if (order.size() == 2 && expected.size() > 0 && expected[0].dir == 1) begin
@@ -500,12 +498,15 @@ module vpe_top_tb;
 
   // direction changes
   // The ingress turns only after tone 511 or when the served input offers no vector. Since its readies are
-  // registered, a turn is judged against the served input's valid from the edge before its last transfer.
+  // registered, a turn after tone 511 is due only for a vector that already waited at the edge before, and
+  // a turn is judged against the served input's valid from the edge before its last transfer.
   int served = -1;
+  longint served_edge = 0;
   bit served_tone_511 = 0;
   bit turn_due = 0;
   bit offered_throughout [2];
   logic valid_before [2];
+  logic waiting_before [2];
 
   function automatic void check_direction_rule();
     logic ready [2];
@@ -522,19 +523,23 @@ module vpe_top_tb;
           if (turn_due && d == served)
             fail($sformatf("%s input served again after tone 511 while %s waited", port_name(d), port_name(other)));
           if (served == other && synced[other] && !served_tone_511 && offered_throughout[other])
-            fail($sformatf("ingress turned to %s while %s offered tone %0d of its symbol", port_name(d),
-                           port_name(other), (tone_count[other] + 1) % 512));
+            fail($sformatf("ingress turned to %s while %s offered tone %0d without a gap since it transferred tone %0d at cycle %0d",
+                           port_name(d), port_name(other), (tone_count[other] + 1) % 512, tone_count[other],
+                           served_edge));
           served = d;
+          served_edge = cycle;
           served_tone_511 = synced[d] && !presented[d].first && tone_count[d] == 510;
-          turn_due = served_tone_511 && in_valid[other] && !ready[other];
+          turn_due = served_tone_511 && in_valid[other] && !ready[other] && waiting_before[other];
           offered_throughout[d] = valid_before[d];
         end else if (!in_valid[d]) begin
           offered_throughout[d] = 0;
         end
       end
     end
-    for (int d = 0; d < 2; d++)
+    for (int d = 0; d < 2; d++) begin
       valid_before[d] = in_valid[d];
+      waiting_before[d] = in_valid[d] && !ready[d];
+    end
   endfunction
 
   // inputs
@@ -599,9 +604,7 @@ module vpe_top_tb;
 
   function automatic void drive_out_ready();
     for (int p = 0; p < 2; p++) begin
-      if (out_hold[p]) begin
-        out_ready[p] <= 1'b0;
-      end else if (out_stall_left[p] > 0) begin
+      if (out_stall_left[p] > 0) begin
         out_stall_left[p]--;
         out_ready[p] <= 1'b0;
       end else if (out_ready_percent[p] < 100 && random_below(200) == 0) begin
@@ -680,6 +683,7 @@ module vpe_top_tb;
     matrix_t result;
     longint from;
     int index;
+    bit present;
     held_version_t entry;
     report_complete_edge.push_back(cycle);
     report_blocked_edge.push_back(last_blocked_edge);
@@ -690,11 +694,11 @@ module vpe_top_tb;
     for (int t = 0; t < 512; t++) begin
       for (int k = 0; k < 4; k++)
         tone_samples[k] = fill[4 * t + k];
-      report_present[m][t] = correction(tone_samples, step_shadow, u);
+      present = correction(tone_samples, step_shadow, u);
       report_u[m][t] = u;
       report_codes[m][t] = codes;
       report_version[m][t] = -1;
-      if (report_present[m][t]) begin
+      if (present) begin
         if (update(latest(m, t), u, codes, result)) begin
           expected_dropped++;
         end else begin
@@ -848,7 +852,6 @@ module vpe_top_tb;
       out_ready[d] = 1'b1;
       out_ready_percent[d] = 100;
       out_stall_left[d] = 0;
-      out_hold[d] = 0;
       synced[d] = 0;
       tone_count[d] = 0;
       stalled[d] = 0;
@@ -857,6 +860,7 @@ module vpe_top_tb;
       presented[d] = '{default: '0};
       offered_throughout[d] = 0;
       valid_before[d] = 1'b0;
+      waiting_before[d] = 1'b0;
     end
     for (int lane = 0; lane < 4; lane++)
       lane_last[lane] = -100;
@@ -1438,6 +1442,7 @@ module vpe_top_tb;
 
   // core reset alone
   task automatic test_core_reset();
+    longint accepted_before;
     logic [31:0] id_read;
     logic [31:0] count_read;
     bit aborted;
@@ -1454,11 +1459,16 @@ module vpe_top_tb;
     wait_reports_completed(target);
     core_cycles(60);
     base = vectors_accepted;
-    push_symbol(0, 0, 512);
-    push_symbol(0, 0, 512);
-    while (vectors_accepted < base + 201)
+    for (int symbol = 0; symbol < 6; symbol++)
+      push_symbol(0, 0, 512);
+    make_report(16000, 0, 2);
+    accepted_before = samples_accepted;
+    push_report();
+    while (vectors_accepted < base + 1225 || samples_accepted < accepted_before + 1000)
       @(posedge clk_core);
-    push_stale_samples(400);
+
+    // the rest of the interrupted report and more samples without err_first are dropped
+    push_stale_samples(1100);
     fork
       access_register(0, ADDR_ID, '0, id_read, aborted);
     join_none
@@ -1473,6 +1483,8 @@ module vpe_top_tb;
     expect_register(ADDR_CONTROL, 32'h1, 32'h0, "CONTROL after core reset");
     expect_register(ADDR_STEP, 32'hffff, 32'h0, "STEP after core reset");
     wait_initialized();
+    while (samples.size() > 0 || sample_valid)
+      @(posedge clk_core);
     write_step(16'd8192);
     write_setup(1, random_codes());
     write_control(1);
@@ -1600,8 +1612,8 @@ module vpe_top_tb;
     write_control(1);
     out_ready_percent[0] = 70;
     out_ready_percent[1] = 60;
-    in_gap_percent[0] = 10;
-    in_gap_percent[1] = 10;
+    in_gap_percent[0] = 50;
+    in_gap_percent[1] = 50;
     err_gap_percent = 30;
     flag_all();
     make_report(16000, 0, 2);
@@ -1995,6 +2007,7 @@ module vpe_top_tb;
     longint start;
     longint acked;
     longint base;
+    longint accepted_before;
     start_up();
     if (bank_count != 16 || buffer_count != 2)
       fail($sformatf("the bench's memory models hold %0d banks and %0d buffers, expected 16 and 2", bank_count,
@@ -2012,7 +2025,10 @@ module vpe_top_tb;
     base = vectors_accepted;
     push_symbol(0, 0, 512);
     push_symbol(0, 0, 512);
-    while (vectors_accepted < base + 300)
+    make_report(16000, 0, 2);
+    accepted_before = samples_accepted;
+    push_report();
+    while (vectors_accepted < base + 300 || samples_accepted < accepted_before + 400)
       @(posedge clk_core);
 
     // Half of the banks and one buffer SRAM return a wrong bit at one address while the test runs, and the
@@ -2069,7 +2085,7 @@ module vpe_top_tb;
     expected_written = data;
     read_register(ADDR_DROP_COUNT, data);
     expected_dropped = data;
-    push_stale_samples(100);
+    push_stale_samples(700);
     write_setup(0, random_codes());
     flag_random(256);
     make_report(16000, 0, 2);

@@ -260,10 +260,9 @@ module vpe_xcheck_tb;
     repeat (60) @(posedge clk_core);
     if (received != sent)
       fail("not every vector came back");
-    if (errors == 0)
-      $display("XCHECK PASS: %0d vectors", received);
-    else
-      $display("XCHECK FAIL: %0d failures", errors);
+    if (errors != 0)
+      $fatal(1, "XCHECK FAIL: %0d failures", errors);
+    $display("XCHECK PASS: %0d vectors", received);
     $finish;
   end
 

@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the arithmetic cases that the testbench checks its own model against.
-
-Each file in tests/cases holds one case per line as one hex word. Run from
-anywhere: python3 tests/make_cases.py
-"""
+"""Arithmetic cases from the reference model for the testbench's own model, one hex word a line."""
 
 import random
 import sys
