@@ -21,8 +21,9 @@ OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 PYTHON_ODB := openroad -no_init -no_splash -python -exit
 
 .PHONY: synth floorplan pdn place scan abstract flow check-floorplan check-floorplan-fault \
-	image ci-flow ci clean FORCE
+	image ci-flow ci xcheck clean FORCE
 .DELETE_ON_ERROR:
+.SECONDARY:
 
 # stamps
 # A stage reruns when the content of one of its inputs changed, not its time. Each level keeps a
@@ -36,7 +37,8 @@ stamps = $(addprefix $(OUT)/hash/,$(addsuffix .sha,$(1)))
 
 SETTINGS := flow/$(LEVEL).mk flow/rtl_files.mk
 ODB_COMMON := flow/platform.tcl $(SETTINGS)
-BLOCK_VIEWS := $(foreach block,$(BLOCKS),$(BUILD)/$(block)/$(block).lef $(BUILD)/$(block)/$(block).lib)
+BLOCK_VIEWS := $(foreach block,$(BLOCKS),$(BUILD)/$(block)/$(block).lef $(BUILD)/$(block)/$(block)_slow.lib)
+VIEWS := $(OUT)/$(LEVEL).lef $(foreach corner,slow typical fast,$(OUT)/$(LEVEL)_$(corner).lib)
 
 # synthesis
 $(OUT)/1_synth.v: $(call stamps,flow/synth.tcl $(SETTINGS) $(RTL))
@@ -60,12 +62,16 @@ $(OUT)/5_scan.odb: $(call stamps,flow/scan.tcl $(ODB_COMMON) $(SDC) $(OUT)/4_pla
 	$(OPENROAD) -log $(OUT)/logs/5_scan.log flow/scan.tcl
 
 # block views for the level above
-$(OUT)/$(LEVEL).lef $(OUT)/$(LEVEL).lib &: $(call stamps,flow/abstract.tcl $(ODB_COMMON) $(SDC) $(OUT)/5_scan.odb)
-	$(OPENROAD) -log $(OUT)/logs/abstract.log flow/abstract.tcl
+# Each corner's timing view is written in a session of its own, since a session with several corners
+# gives every view the slow corner's clock-to-output.
+$(VIEWS) &: $(call stamps,flow/abstract.tcl $(ODB_COMMON) $(SDC) $(OUT)/5_scan.odb)
+	for corner in slow typical fast; do \
+		CORNER=$$corner $(OPENROAD) -log $(OUT)/logs/abstract_$$corner.log flow/abstract.tcl || exit 1; \
+	done
 
 # views of the blocks a level instantiates
 # The block's own make decides whether its views are out of date.
-$(BUILD)/%.lef $(BUILD)/%.lib: FORCE
+$(BUILD)/%.lef $(BUILD)/%_slow.lib: FORCE
 	$(MAKE) abstract LEVEL=$(notdir $(@D))
 
 synth: $(OUT)/1_synth.v
@@ -73,7 +79,7 @@ floorplan: $(OUT)/2_floorplan.odb
 pdn: $(OUT)/3_pdn.odb
 place: $(OUT)/4_place.odb
 scan: $(OUT)/5_scan.odb
-abstract: $(OUT)/$(LEVEL).lef $(OUT)/$(LEVEL).lib
+abstract: $(VIEWS)
 flow: scan
 
 # floorplan and scan targets
@@ -93,16 +99,29 @@ check-floorplan-fault: $(OUT)/5_scan.odb
 image: $(OUT)/5_scan.odb
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(OUT)/logs/image.log flow/image.tcl
 
+# four-state simulation from reset
+XCHECK_RTL := $(TOP_RTL) $(filter-out $(TOP_RTL),$(LANE_RTL))
+XCHECK_BENCH := tb/vpe_bench_pkg.sv tb/fakeram_256x128.sv tb/fakeram7_2048x39.sv tb/vpe_xcheck_tb.sv
+XCHECK_CELLS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+xcheck:
+	@mkdir -p $(BUILD)/xcheck
+	iverilog -g2012 -s vpe_xcheck_tb -o $(BUILD)/xcheck/xcheck.vvp $(XCHECK_RTL) $(XCHECK_BENCH) $(XCHECK_CELLS) \
+		> $(BUILD)/xcheck/compile.log 2>&1 || { tail -20 $(BUILD)/xcheck/compile.log; exit 1; }
+	vvp -n $(BUILD)/xcheck/xcheck.vvp | tee $(BUILD)/xcheck/run.log
+	grep -q "^XCHECK PASS" $(BUILD)/xcheck/run.log
+
 # continuous integration
 ci-flow:
 	$(MAKE) scan check-floorplan check-floorplan-fault LEVEL=vpe_lane
 
-ci: ci-flow
-	signoff run signoff/vpe_lane.toml --only lock,design,bench
-	signoff run signoff/vpe_top.toml --only lock,design,bench
-	signoff run signoff/vpe_lane.toml --early $(BUILD)/vpe_lane/5_scan.odb
+ci: ci-flow xcheck
+	/usr/bin/python3 model/vpe_schedule.py
+	signoff run signoff/vpe_lane.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/ci/vpe_lane
+	signoff run signoff/vpe_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/ci/vpe_top
+	signoff run signoff/vpe_lane.toml --early $(BUILD)/vpe_lane/5_scan.odb -j $(THREADS)
 	$(MAKE) synth LEVEL=vpe_top
-	signoff run signoff/vpe_top.toml --early $(BUILD)/vpe_top/1_synth.v
+	signoff run signoff/vpe_top.toml --early $(BUILD)/vpe_top/1_synth.v -j $(THREADS)
 
 clean:
 	rm -rf $(OUT)

@@ -24,7 +24,8 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
 
 # test inputs
 # Functional and BIST timing hold scan off. The lane's BIST inputs are timed as ordinary at-speed
-# inputs, so the bist mode differs from func only in the name its reports carry.
+# inputs, so the bist mode differs from func only in the name its reports carry. In scan shift
+# scan_en stays free so that shift and capture paths are both timed at the shift period.
 if {$mode ne "shift"} {
   set_case_analysis 0 [get_ports scan_en]
 }

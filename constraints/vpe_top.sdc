@@ -28,7 +28,9 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_2048x39]
 
 # test inputs
 # Functional and BIST timing hold scan and test mode off. BIST select comes from a register inside the
-# block, so the bist mode differs from func only in the name its reports carry.
+# block, so the bist mode differs from func only in the name its reports carry. In scan shift
+# test_mode holds the resets released, and scan_en stays free so that shift and capture paths are
+# both timed at the shift period.
 if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports test_mode]
 } else {

@@ -119,7 +119,7 @@ Top ports
      - Holds both internal resets released for scan.
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 80, 80
+     - 96, 96
      -
      - Scan chains.
 
@@ -353,8 +353,8 @@ Test ports
      - Top, ``clk_core`` domain.
    * - 15
      - Top, ``clk_reg`` domain.
-   * - 16+16k to 31+16k
-     - Lane k, chains 0 to 15.
+   * - 16+20k to 35+20k
+     - Lane k, chains 0 to 19.
 
 In the RTL the top's own ``scan_out`` bits are tied low and the lane bits pass through to the lanes. The chains are stitched after synthesis.
 
@@ -485,7 +485,7 @@ Lane ports
      - Sticky fail bit of bank r in bit r.
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
-     - 1, 16, 16
+     - 1, 20, 20
      - Scan. ``scan_out`` is tied low in the RTL.
    * - ``busy``
      - out

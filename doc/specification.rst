@@ -398,7 +398,7 @@ A lane's ``busy`` resets to 1 and stays high through the identity write and whil
 Scan
 ~~~~
 
-Scan chains stay within one clock domain and hold at most 500 flops. The top has 16 chains of its own on ``scan_in[15:0]`` and ``scan_out[15:0]``, with chain 15 in the ``clk_reg`` domain. Lane k has 16 chains on bits 16+16k to 31+16k. Reset synchronizers are left out of the chains, and no chain ends on the first stage of a synchronizer. ``scan_en`` drives the test enable of every clock gate.
+Scan chains stay within one clock domain and hold at most 500 flops. The top has 16 chains of its own on ``scan_in[15:0]`` and ``scan_out[15:0]``, with chain 15 in the ``clk_reg`` domain. Lane k has 20 chains on bits 16+20k to 35+20k, since a lane holds about 9,200 flops. Reset synchronizers are left out of the chains, and no chain ends on the first stage of a synchronizer. ``scan_en`` drives the test enable of every clock gate.
 
 Floorplan
 ---------
@@ -439,6 +439,8 @@ Channels between lanes, and between a lane and the core edge, must be at most 12
      - 38,200
 
 The first synthesis of the lane is held to this window of about 3,400 to 5,000 um2 of standard cells. A lane below it means a new floorplan, and a lane above it makes the top taller.
+
+As built with C = 4, the lane has 93,364 cells and 10,857 um2 of standard cells at synthesis (run L2 in the run table), far above the window. The five complex 18x18 multipliers (four MAC cells and the scale multiplier) and the reciprocal take about 55,000 of these cells. The floorplan scripts therefore size the lane from the synthesized area at 54%. The lane core is 163.4 x 196.0 um inside a die of 165.7 x 198.7 um (1.20:1), and the top grows to 778.8 x 216.3 um (3.6:1) with a core 212 um tall. The west region and the 12 um channel rules are kept. The plan's outline is not met, and the lane size is listed as open.
 
 South channel
 ~~~~~~~~~~~~~
@@ -569,6 +571,8 @@ Sizes
      -
 
 The unique logic is 45,000 cells, one lane and the top's own.
+
+Measured at synthesis with C = 4, the lane has 93,364 cells (run L2) and the top's own logic 22,178 cells (run T1), so the unique logic is about 115,500 cells and the whole engine about 396,000. The lane exceeds its cell limit of 1.5 times 54,000, and the count is reported as it stands.
 
 RTL freeze
 ----------

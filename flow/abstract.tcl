@@ -10,4 +10,4 @@ estimate_parasitics -placement
 set_drive 0 [all_inputs]
 
 write_abstract_lef -bloat_occupied_layers $out/$design.lef
-write_timing_model -library_name $design $out/$design.lib
+write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib

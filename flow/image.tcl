@@ -4,4 +4,4 @@ read_db $out/5_scan.odb
 
 # layout picture
 # The supply nets are hidden, so the macros, cells and pins can be seen.
-save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} $out/$design.png
+save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $out/$design.png

@@ -16,20 +16,26 @@ foreach block $::env(BLOCKS) {
   read_lef $::env(BUILD)/$block/$block.lef
 }
 
-# slow corner
+# timing corner
+# Stages that time the design read the slow corner. Block views are written once for each corner.
 # Standard cells come first so that the session works in ps and fF. The kit's libraries warn about
 # timing groups on output pins, which are harmless.
+set corner slow
+if {[info exists ::env(CORNER)]} {
+  set corner $::env(CORNER)
+}
+set corner_tag [dict get {slow SS typical TT fast FF} $corner]
 suppress_message STA 1212
 foreach vt {RVT LVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner_tag}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner_tag}_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner_tag}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner_tag}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner_tag}_nldm_220123.lib
 }
 foreach macro $::env(MACROS) {
   read_liberty $lib_dir/$macro.lib
 }
 foreach block $::env(BLOCKS) {
-  read_liberty $::env(BUILD)/$block/$block.lib
+  read_liberty $::env(BUILD)/$block/${block}_$corner.lib
 }

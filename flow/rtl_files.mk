@@ -1,5 +1,5 @@
 # rtl of each level, package and shared units first
-# The design configurations under designs/ list the same files in the same order.
+# The design configurations under designs/ list the same files.
 
 LANE_RTL := \
   rtl/vpe_pkg.sv \

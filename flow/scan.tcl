@@ -90,6 +90,19 @@ proc remove_unloaded {net} {
   }
 }
 
+# Every scan input that drives nothing in the netlist starts one of the level's own chains, and the
+# settings give each clock domain its share of them.
+set free_inputs 0
+foreach port [$block getBTerms] {
+  if {[string match {scan_in\[*} [$port getName]] && ([$port getNet] eq "NULL" || [llength [[$port getNet] getITerms]] == 0)} {
+    incr free_inputs
+  }
+}
+set chain_count [tcl::mathop::+ {*}[dict values $::env(SCAN_DOMAIN_CHAINS)]]
+if {$free_inputs != $chain_count} {
+  error "the netlist has $free_inputs free scan inputs, and the settings ask for $chain_count chains"
+}
+
 set scan_enable [[$block findBTerm scan_en] getNet]
 set core_bottom [[$block getCoreArea] yMin]
 set chain 0

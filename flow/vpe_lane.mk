@@ -18,5 +18,5 @@ export PDN_PIN_LAYER := M6
 export PLACE_DENSITY := 0.62
 
 # scan
-export SCAN_DOMAIN_CHAINS := clk_core 16
+export SCAN_DOMAIN_CHAINS := clk_core 20
 export SCAN_MAX_FLOPS := 500

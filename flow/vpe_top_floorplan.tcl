@@ -121,17 +121,24 @@ spread_pins $error_pins west [expr {$core_bottom + 10.0}] [expr {$middle - 5.0}]
 spread_pins $register_pins west [expr {$middle + 5.0}] [expr {$core_bottom + $core_height - 5.0}]
 
 # Scan pins are on the north edge, the top's own chains over the west region and each lane's over
-# that lane.
+# that lane. Lane chains follow the top's own chains in port order.
+set own_chains [tcl::mathop::+ {*}[dict values $::env(SCAN_DOMAIN_CHAINS)]]
+set lane_chains 0
+foreach pin [[[ord::get_db] findMaster vpe_lane] getMTerms] {
+  if {[string match {scan_in\[*} [$pin getName]]} {
+    incr lane_chains
+  }
+}
 set own_scan {scan_en test_mode}
-for {set chain 0} {$chain < 16} {incr chain} {
+for {set chain 0} {$chain < $own_chains} {incr chain} {
   lappend own_scan scan_in\[$chain\] scan_out\[$chain\]
 }
 spread_pins $own_scan north [expr {$core_left + 5.0}] [expr {$core_left + $west_width - 5.0}]
 set lane_x [expr {$core_left + $west_width + $channel}]
 for {set lane 0} {$lane < 4} {incr lane} {
   set lane_scan {}
-  for {set chain 0} {$chain < 16} {incr chain} {
-    set port [expr {16 + 16 * $lane + $chain}]
+  for {set chain 0} {$chain < $lane_chains} {incr chain} {
+    set port [expr {$own_chains + $lane_chains * $lane + $chain}]
     lappend lane_scan scan_in\[$port\] scan_out\[$port\]
   }
   spread_pins $lane_scan north [expr {$lane_x + 5.0}] [expr {$lane_x + $lane_width - 5.0}]

@@ -133,15 +133,26 @@ module vpe_egress
 
   always_ff @(posedge clk) begin
     if (load && !head_dir) begin
-      ds_out_first <= head_first;
       ds_out_data <= head_data;
     end
   end
 
   always_ff @(posedge clk) begin
     if (load && head_dir) begin
-      us_out_first <= head_first;
       us_out_data <= head_data;
+    end
+  end
+
+  // first flags
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ds_out_first <= 1'b0;
+      us_out_first <= 1'b0;
+    end else begin
+      if (load && !head_dir)
+        ds_out_first <= head_first;
+      if (load && head_dir)
+        us_out_first <= head_first;
     end
   end
 

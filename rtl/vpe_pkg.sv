@@ -29,7 +29,7 @@ package vpe_pkg;
   parameter int EGRESS_DEPTH = 18;
 
   // scan
-  parameter int LANE_SCAN_CHAINS = 16;
+  parameter int LANE_SCAN_CHAINS = 20;
   parameter int TOP_SCAN_CHAINS = 16;
   parameter int SCAN_PORTS = TOP_SCAN_CHAINS + LANES * LANE_SCAN_CHAINS;
 

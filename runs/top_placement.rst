@@ -20,7 +20,9 @@ delay of 1.18 ns and a setup time of 0.74 ns at the reset pin. Neither is a prop
 lane, and the top's slack at the lane pins has no meaning until the lane has its tree and its views
 are written again from the routed lane. The same run shows a second fault that is real: synthesis
 merged the four per-lane reset pipelines into one, so a single register (``lane_rst_n[0]_reg``) drives
-all four lanes across the whole width. The reset pipeline must keep one register chain per lane.
+all four lanes across the whole width. The reset pipeline must keep one register chain per lane. A
+keep attribute set on the clock and reset unit's registers after elaboration did not hold the chains
+apart (the next top synthesis still had one chain), so this stays open.
 
 The report lists the worst path of each group. Apart from the lane pins, the worst listed is the
 bounded clock crossing into ``u_regs/xrdata``, with 157 ps to spare. Slack of the top's own register

@@ -24,7 +24,9 @@ Figures come from commit 1e42378 unless stated, and each names its run (see runs
 | lane utilization | 54% | 52% | lane placement L2 |
 | lane outline | 1.2:1 | 165.7 x 198.7 um (1.20:1) | lane floorplan L2 |
 | flops behind clock gates | 92% | 96.1% (lane), 88.9% (top own) | placement reports |
-| mutants | 26 of 30, 14 of 20 | passed, 4 survivors listed | signoff `mutants` at vpe_top |
+| mutants | 26 of 30, 14 of 20 | passed at both levels, 4 survivors each, not yet answered by tests | signoff `mutants` |
+| scan chains | at most 500 flops | 20 chains a lane, about 460 flops each | lane scan stage |
+| four-state simulation | no control output unknown after reset | passes | `make xcheck` |
 
 Not measured yet: routing, clock trees, parasitics, signoff timing in every mode and corner, power, IR drop, DRC, LVS, scan shift simulation, hold.
 
@@ -37,6 +39,10 @@ Open:
 - Lane setup timing at placement is -66.8 ps. The worst paths are the first stage of the scale multiplier and the reciprocal squares, with no timing repair run yet.
 - The top's placed timing is read against a lane view written before the lane's clock tree, so its slack is not yet meaningful at the lane pins.
 - C = 2 is specified and modelled but not built.
+- Synthesis merges the four lane reset pipelines into one register chain, which then drives all four lanes.
+- The top-level bench interrupts register accesses with a register reset at eight points, but not a coefficient commit held back by an update, which is the case of review finding S4.
+- The mutant survivors (two in lane control, two in the update engine at each level) have not been answered with better tests.
+- CI takes well over its 20-minute aim, mostly in the lane's synthesis and placement and the mutant runs.
 
 ## Layout of the repository
 
@@ -58,7 +64,8 @@ The flow needs Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog, K
 
 ## Use
 
-    make ci                       # the test command: benches, mutants, lane flow to placement, early checks
+    make ci                       # the test command: lane flow to scan, four-state run, benches, mutants, early checks
+    make xcheck                   # four-state simulation from reset in Icarus
     make place LEVEL=vpe_lane     # one level to global placement
     make scan LEVEL=vpe_top       # the top, after the lane's views
     signoff run signoff/vpe_lane.toml
