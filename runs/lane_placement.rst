@@ -49,3 +49,9 @@ The worst remaining paths are the scale multiplier's first stage (a Booth input 
 followed by four full-adder levels), the reciprocal's squares (-49 ps), the pass-3 correction (-43 ps)
 and the context rows (-41 ps). The flow ran no timing repair at placement in either run. Routing, clock
 trees and hold were not run.
+
+Run L3 repeated the flow from a clean build folder after the lane's scan ports grew from 16 to 20
+chains, which the 500-flop limit needs for 9,195 flops (460 a chain). Placement gave -74.7 ps (TNS
+-14.7 ns), close to L2. Swapping in the scan flops, which are slower than the plain ones, took the
+worst slack to -122.4 ps (TNS -51.6 ns). Scan costs about 50 ps on the worst paths, which the timing
+repair still to come must absorb.

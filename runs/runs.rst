@@ -48,3 +48,13 @@ Hold, overflow and DRC are not measured before routing.
      - not run
      - 3,161 (synthesis, own cells)
      - top_placement.rst
+   * - L3
+     - aa42c79
+     - global placement, scan
+     - -74.7 (placement), -122.4 (after scan cells)
+     - -14.7, -51.6
+     - not run
+     - not run
+     - not run
+     - 10,857 (synthesis)
+     - lane_placement.rst

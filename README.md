@@ -8,7 +8,7 @@ The design is not signed off. It has reached global placement at both levels, an
 
 ## Targets and results
 
-Figures come from commit 1e42378 unless stated, and each names its run (see runs/runs.rst).
+Figures come from commit aa42c79 unless stated, and each names its run (see runs/runs.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -19,7 +19,7 @@ Figures come from commit 1e42378 unless stated, and each names its run (see runs
 | lane cells | 27,000 (estimate), 81,000 for the `size` check | 93,364 at C = 4 | lane synthesis L2 |
 | top own cells | 18,000 (estimate) | 22,178 | top synthesis T1 |
 | lane standard-cell area | 3,400 to 5,000 um2 (floorplan window) | 10,857 um2 | lane synthesis L2 |
-| lane setup WNS at placement | -45 ps or better | -66.8 ps (TNS -9.37 ns) | lane placement L2 |
+| lane setup WNS at placement | -45 ps or better | -74.7 ps (TNS -14.7 ns), -122.4 ps with scan flops | lane placement L3 |
 | top setup WNS at placement | -45 ps or better | -1,593 ps against a lane view without a clock tree | top placement T1 |
 | lane utilization | 54% | 52% | lane placement L2 |
 | lane outline | 1.2:1 | 165.7 x 198.7 um (1.20:1) | lane floorplan L2 |
@@ -36,7 +36,7 @@ Closed: specification, interface and review documents; reference model and slot 
 
 Open:
 - Lane size. 93,364 cells against the 27,000 estimate, with `MAC_CELLS` = 4. The five complex 18x18 multipliers and the reciprocal take about 55,000 cells. The lane outline therefore grows to about 166 x 199 um and the top to about 820 x 225 um. `vpe_lane:size` is pending.
-- Lane setup timing at placement is -66.8 ps. The worst paths are the first stage of the scale multiplier and the reciprocal squares, with no timing repair run yet.
+- Lane setup timing at placement is -74.7 ps, and -122.4 ps once the scan flops are in. The worst paths are the first stage of the scale multiplier and the reciprocal squares, with no timing repair run yet.
 - The top's placed timing is read against a lane view written before the lane's clock tree, so its slack is not yet meaningful at the lane pins.
 - C = 2 is specified and modelled but not built.
 - Synthesis merges the four lane reset pipelines into one register chain, which then drives all four lanes.
