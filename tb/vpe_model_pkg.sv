@@ -8,7 +8,7 @@ package vpe_model_pkg;
   localparam longint ONE = 64'sd16384;
   localparam longint SINGULAR_NORM = 64'sd16777216;
 
-  // fixed-point helpers
+  // fixed-point functions
   function automatic longint round_shift(longint value, int shift);
     if (shift <= 0)
       return value <<< (-shift);

@@ -872,7 +872,7 @@ module vpe_top_tb;
     reset_history();
   end
 
-  // sequence helpers
+  // sequence tasks
   task automatic core_cycles(int count);
     repeat (count) @(posedge clk_core);
   endtask
