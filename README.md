@@ -42,7 +42,7 @@ Open:
 - Synthesis merges the four lane reset pipelines into one register chain, which then drives all four lanes.
 - The top-level bench interrupts register accesses with a register reset at eight points, but not a coefficient commit held back by an update, which is the case of review finding S4.
 - The mutant survivors (two in lane control, two in the update engine at each level) have not been answered with better tests.
-- CI takes well over its 20-minute aim, mostly in the lane's synthesis and placement and the mutant runs.
+- CI takes about 60 minutes on 8 threads (a clean run of `make ci` at commit 7558bf7), three times its 20-minute aim, mostly in the lane's synthesis and placement and the mutant runs.
 
 ## Layout of the repository
 
