@@ -32,6 +32,7 @@
     "files": [
       "rtl/vpe_sync.sv",
       "rtl/vpe_clock_gate.sv",
+      "rtl/vpe_lane_reset.sv",
       "rtl/vpe_clkrst.sv",
       "rtl/vpe_sram_2048x39.sv",
       "rtl/vpe_buffer_collar.sv",

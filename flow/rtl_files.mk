@@ -21,6 +21,7 @@ TOP_RTL := \
   rtl/vpe_carry_save.sv \
   rtl/vpe_sync.sv \
   rtl/vpe_clock_gate.sv \
+  rtl/vpe_lane_reset.sv \
   rtl/vpe_clkrst.sv \
   rtl/vpe_sram_2048x39.sv \
   rtl/vpe_ingress.sv \

@@ -18,7 +18,6 @@ module vpe_clkrst
 
   logic core_sync_n;
   logic reg_sync_n;
-  logic [LANES-1:0] lane_rst_stage;
   logic [LANES-1:0] lane_enable;
 
   // reset synchronizers
@@ -51,13 +50,12 @@ module vpe_clkrst
   end
 
   // lane reset pipelines
-  // Every lane has its own two stages, placed at the lane. They are logically identical, so synthesis
-  // must be told to keep them apart.
   for (genvar k = 0; k < LANES; k++) begin : gen_lane_reset
-    always_ff @(posedge clk_core) begin
-      lane_rst_stage[k] <= core_rst_n;
-      lane_rst_n[k] <= lane_rst_stage[k];
-    end
+    vpe_lane_reset u_reset (
+      .clk_core   (clk_core),
+      .core_rst_n (core_rst_n),
+      .lane_rst_n (lane_rst_n[k])
+    );
   end
 
   // lane clock gates
