@@ -1,5 +1,6 @@
 LEVEL ?= vpe_lane
 THREADS ?= 8
+ABSTRACT_STAGE ?= 9_final
 BUILD ?= build
 
 export FLOW_HOME ?= /opt/orfs/flow
@@ -7,9 +8,11 @@ export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export FLOW_DIR := flow
 export BUILD
 export THREADS
+export ABSTRACT_STAGE
 
 include flow/rtl_files.mk
 include flow/$(LEVEL).mk
+include flow/$(LEVEL)_layout.mk
 
 export DESIGN := $(LEVEL)
 export OUT := $(BUILD)/$(LEVEL)
@@ -20,25 +23,25 @@ YOSYS := yosys
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 PYTHON_ODB := openroad -no_init -no_splash -python -exit
 
-.PHONY: synth floorplan pdn place scan abstract flow check-floorplan check-floorplan-fault \
-	image ci-flow ci xcheck clean FORCE
+.PHONY: synth floorplan pdn place scan cts grt route final gds abstract flow check-floorplan check-floorplan-fault \
+	image ci-flow ci xcheck signoff clean FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
 # stamps
-# A stage reruns when the content of one of its inputs changed, not its time. Each level keeps a
-# stamp for every input, holding its hash, which is rewritten only when the hash differs.
-$(OUT)/hash/%.sha: % FORCE
-	@mkdir -p $(@D)
-	@hash=$$(sha256sum $< | cut -d' ' -f1); \
-	if [ "$$hash" != "$$(cat $@ 2>/dev/null)" ]; then echo $$hash > $@.$$$$ && mv $@.$$$$ $@; fi
-
-stamps = $(addprefix $(OUT)/hash/,$(addsuffix .sha,$(1)))
+# A stage reruns when the content of one of its source inputs changed, not its time. Each level keeps
+# a stamp for every source input, holding its hash, which is rewritten when make reads this file and
+# only when the hash differs. Results of earlier stages are prerequisites by their own time.
+source_stamp = $(if $(wildcard $(1)),$(shell stamp=$(OUT)/hash/$(1).sha; mkdir -p $$(dirname $$stamp); \
+	hash=$$(sha256sum $(1) | cut -d' ' -f1); [ "$$hash" = "$$(cat $$stamp 2>/dev/null)" ] || echo $$hash > $$stamp; \
+	echo $$stamp),$(error missing input $(1)))
+stamps = $(foreach file,$(1),$(if $(filter $(BUILD)/%,$(file)),$(file),$(call source_stamp,$(file))))
 
 SETTINGS := flow/$(LEVEL).mk flow/rtl_files.mk
 ODB_COMMON := flow/platform.tcl $(SETTINGS)
+LAYOUT_COMMON := $(ODB_COMMON) flow/$(LEVEL)_layout.mk
 BLOCK_VIEWS := $(foreach block,$(BLOCKS),$(BUILD)/$(block)/$(block).lef $(BUILD)/$(block)/$(block)_slow.lib)
-VIEWS := $(OUT)/$(LEVEL).lef $(foreach corner,slow typical fast,$(OUT)/$(LEVEL)_$(corner).lib)
+VIEWS := $(OUT)/$(LEVEL).lef $(foreach corner,slow typical fast,$(OUT)/$(LEVEL)_$(corner).lib $(OUT)/$(LEVEL)_$(corner).latency)
 
 # synthesis
 $(OUT)/1_synth.v: $(call stamps,flow/synth.tcl $(SETTINGS) $(RTL))
@@ -61,10 +64,43 @@ $(OUT)/4_place.odb: $(call stamps,flow/place.tcl $(ODB_COMMON) $(SDC) $(OUT)/3_p
 $(OUT)/5_scan.odb: $(call stamps,flow/scan.tcl $(ODB_COMMON) $(SDC) $(OUT)/4_place.odb)
 	$(OPENROAD) -log $(OUT)/logs/5_scan.log flow/scan.tcl
 
+# clock tree, with timing repair at both corners
+$(OUT)/6_cts.odb: $(call stamps,flow/cts.tcl flow/clock_latency.tcl $(LAYOUT_COMMON) $(SDC) $(OUT)/5_scan.odb $(BLOCK_VIEWS))
+	CORNERS="$(REPAIR_CORNERS)" $(OPENROAD) -log $(OUT)/logs/6_cts.log flow/cts.tcl
+
+# global route, with repair on routed parasitics
+$(OUT)/7_grt.odb: $(call stamps,flow/grt.tcl $(LAYOUT_COMMON) $(SDC) $(OUT)/6_cts.odb)
+	CORNERS="$(REPAIR_CORNERS)" $(OPENROAD) -log $(OUT)/logs/7_grt.log flow/grt.tcl
+
+# detailed route
+$(OUT)/8_route.odb: $(call stamps,flow/route.tcl $(LAYOUT_COMMON) $(OUT)/7_grt.odb)
+	$(OPENROAD) -log $(OUT)/logs/8_route.log flow/route.tcl
+
+# fill, final database, netlist and DEF
+$(OUT)/9_final.odb $(OUT)/9_final.def $(OUT)/9_final.v &: $(call stamps,flow/final.tcl $(LAYOUT_COMMON) $(SDC) $(OUT)/8_route.odb)
+	$(OPENROAD) -log $(OUT)/logs/9_final.log flow/final.tcl
+
+# layout stream
+# The platform's layer map and the cells' GDS are read where they lie. Macros of the kit without a
+# layout stay empty cells, and hardened blocks come from their own final GDS.
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+BLOCK_GDS := $(foreach block,$(BLOCKS),$(BUILD)/$(block)/9_final.gds)
+$(OUT)/9_final.gds: $(call stamps,$(OUT)/9_final.def $(BLOCK_GDS))
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--output $(OUT)/klayout.lyt --reference-dir $(OUT) \
+		--lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+		$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+		$(foreach macro,$(MACROS) $(BLOCK_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) \
+		$(foreach block,$(BLOCKS),$(BUILD)/$(block)/$(block).lef)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(OUT)/9_final.def \
+		-rd in_files="$(CELL_GDS) $(BLOCK_GDS)" -rd seal_file= -rd out_file=$@ \
+		-rd tech_file=$(OUT)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
+		> $(OUT)/logs/9_gds.log 2>&1 || { tail -20 $(OUT)/logs/9_gds.log; rm -f $@; exit 1; }
+
 # block views for the level above
 # Each corner's timing view is written in a session of its own, since a session with several corners
 # gives every view the slow corner's clock-to-output.
-$(VIEWS) &: $(call stamps,flow/abstract.tcl $(ODB_COMMON) $(SDC) $(OUT)/5_scan.odb)
+$(VIEWS) &: $(call stamps,flow/abstract.tcl flow/clock_latency.tcl $(LAYOUT_COMMON) $(SDC) $(OUT)/$(ABSTRACT_STAGE).odb)
 	for corner in slow typical fast; do \
 		CORNER=$$corner $(OPENROAD) -log $(OUT)/logs/abstract_$$corner.log flow/abstract.tcl || exit 1; \
 	done
@@ -79,8 +115,13 @@ floorplan: $(OUT)/2_floorplan.odb
 pdn: $(OUT)/3_pdn.odb
 place: $(OUT)/4_place.odb
 scan: $(OUT)/5_scan.odb
+cts: $(OUT)/6_cts.odb
+grt: $(OUT)/7_grt.odb
+route: $(OUT)/8_route.odb
+final: $(OUT)/9_final.odb
+gds: $(OUT)/9_final.gds
 abstract: $(VIEWS)
-flow: scan
+flow: gds
 
 # floorplan and scan targets
 check-floorplan: $(OUT)/5_scan.odb
@@ -96,8 +137,9 @@ check-floorplan-fault: $(OUT)/5_scan.odb
 		grep -q "$$rule" $(OUT)/logs/bad_floorplan_check.log || { echo "check_floorplan.py missed: $$rule"; exit 1; }; done
 	@echo "check_floorplan.py rejected the bad floorplan"
 
-image: $(OUT)/5_scan.odb
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(OUT)/logs/image.log flow/image.tcl
+IMAGE_STAGE ?= 9_final
+image: $(OUT)/$(IMAGE_STAGE).odb
+	IMAGE_STAGE=$(IMAGE_STAGE) QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(OUT)/logs/image.log flow/image.tcl
 
 # four-state simulation from reset
 XCHECK_RTL := $(TOP_RTL) $(filter-out $(TOP_RTL),$(LANE_RTL))
@@ -122,6 +164,14 @@ ci: ci-flow xcheck
 	signoff run signoff/vpe_lane.toml --early $(BUILD)/vpe_lane/5_scan.odb -j $(THREADS)
 	$(MAKE) synth LEVEL=vpe_top
 	signoff run signoff/vpe_top.toml --early $(BUILD)/vpe_top/1_synth.v -j $(THREADS)
+
+# whole sign-off, lane first
+# Each level is built to GDS and judged by the installed command. The top's run reads the lane's.
+signoff:
+	$(MAKE) gds LEVEL=vpe_lane
+	signoff run signoff/vpe_lane.toml -j $(THREADS)
+	$(MAKE) gds LEVEL=vpe_top
+	signoff run signoff/vpe_top.toml -j $(THREADS)
 
 clean:
 	rm -rf $(OUT)

@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/platform.tcl
 
-read_db $out/5_scan.odb
+read_db $out/$::env(IMAGE_STAGE).odb
 
 # layout picture
 # The supply nets are hidden, so the macros, cells and pins can be seen.

@@ -16,26 +16,38 @@ foreach block $::env(BLOCKS) {
   read_lef $::env(BUILD)/$block/$block.lef
 }
 
-# timing corner
-# Stages that time the design read the slow corner. Block views are written once for each corner.
+# timing corners
+# Placement and the block views read one corner, the slow one unless CORNER names another. From the
+# clock tree on, CORNERS may load slow and fast together, so that hold is repaired at the fast corner.
 # Standard cells come first so that the session works in ps and fF. The kit's libraries warn about
 # timing groups on output pins, which are harmless.
 set corner slow
 if {[info exists ::env(CORNER)]} {
   set corner $::env(CORNER)
 }
-set corner_tag [dict get {slow SS typical TT fast FF} $corner]
+set corners [list $corner]
+if {[info exists ::env(CORNERS)] && ![info exists ::env(CORNER)]} {
+  set corners $::env(CORNERS)
+  define_corners {*}$corners
+}
 suppress_message STA 1212
-foreach vt {RVT LVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner_tag}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner_tag}_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner_tag}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner_tag}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner_tag}_nldm_220123.lib
-}
-foreach macro $::env(MACROS) {
-  read_liberty $lib_dir/$macro.lib
-}
-foreach block $::env(BLOCKS) {
-  read_liberty $::env(BUILD)/$block/${block}_$corner.lib
+foreach lib_corner $corners {
+  set corner_flag {}
+  if {[llength $corners] > 1} {
+    set corner_flag [list -corner $lib_corner]
+  }
+  set tag [dict get {slow SS typical TT fast FF} $lib_corner]
+  foreach vt {RVT LVT SLVT} {
+    read_liberty {*}$corner_flag $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty {*}$corner_flag $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+    read_liberty {*}$corner_flag $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty {*}$corner_flag $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty {*}$corner_flag $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+  }
+  foreach macro $::env(MACROS) {
+    read_liberty {*}$corner_flag $lib_dir/$macro.lib
+  }
+  foreach block $::env(BLOCKS) {
+    read_liberty {*}$corner_flag $::env(BUILD)/$block/${block}_$lib_corner.lib
+  }
 }

@@ -188,6 +188,14 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
+estimate_parasitics -placement
+
+# timing repair at placement
+# SLVT is held back until here, so that the share of fast, leaky cells stays with the paths that
+# need it.
+unset_dont_use *_ASAP7_75t_SL
+repair_timing -setup -repair_tns 100
+detailed_placement
 check_placement
 estimate_parasitics -placement
 

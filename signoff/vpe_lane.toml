@@ -3,8 +3,8 @@ design = "designs/vpe_lane.json"
 
 [files]
 synth = "build/vpe_lane/1_synth.v"
-odb = "build/vpe_lane/6_final.odb"
-gds = "build/vpe_lane/6_final.gds"
+odb = "build/vpe_lane/9_final.odb"
+gds = "build/vpe_lane/9_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"

@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/vpe_top/1_synth.v"
-odb = "build/vpe_top/6_final.odb"
-gds = "build/vpe_top/6_final.gds"
+odb = "build/vpe_top/9_final.odb"
+gds = "build/vpe_top/9_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -18,7 +18,7 @@ model = ["tb/fakeram7_2048x39.sv"]
 [[macro]]
 name = "vpe_lane"
 lef = "build/vpe_lane/vpe_lane.lef"
-gds = "build/vpe_lane/6_final.gds"
+gds = "build/vpe_lane/9_final.gds"
 lib = { slow = "build/vpe_lane/vpe_lane_slow.lib", typical = "build/vpe_lane/vpe_lane_typical.lib", fast = "build/vpe_lane/vpe_lane_fast.lib" }
 
 [[mode]]

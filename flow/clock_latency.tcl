@@ -1,0 +1,105 @@
+# Mean rise arrival of a clock at the register clock pins, in ps. Pins of the instances whose master
+# matches skip are left out.
+proc mean_register_latency {clock {skip {}}} {
+  sta::worst_slack_cmd max
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match ICG* $master] || ($skip ne "" && [string match $skip $master])} {
+      continue
+    }
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL"} {
+      continue
+    }
+    set total [expr {$total + [$path arrival]}]
+    incr count
+  }
+  if {$count == 0} {
+    error "no register of $clock has a clock arrival"
+  }
+  return [expr {1e12 * $total / $count}]
+}
+
+proc pin_latency {name} {
+  sta::worst_slack_cmd max
+  set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL"} {
+    error "$name has no clock arrival"
+  }
+  return [expr {1e12 * [$path arrival]}]
+}
+
+# Rise arrival of every register clock pin of a clock, in ps, as {db_iterm ps} pairs.
+proc register_latencies {clock {skip {}}} {
+  sta::worst_slack_cmd max
+  set found {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master] || ($skip ne "" && [string match $skip $master])} {
+      continue
+    }
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL"} {
+      continue
+    }
+    lappend found [list [$inst findITerm [get_property $pin lib_pin_name]] [expr {1e12 * [$path arrival]}]]
+  }
+  return $found
+}
+
+# Leaf nets whose registers arrive early get buffers ahead of their leaf buffer, so that every leaf
+# lands near the mean arrival of the clock. Gated branches, which carry the gate's delay, set that
+# mean in a block whose registers are mostly behind gates.
+proc balance_leaves {clock master tolerance step {skip {}}} {
+  set block [ord::get_db_block]
+  set arrivals [register_latencies $clock $skip]
+  set total 0.0
+  foreach item $arrivals {
+    set total [expr {$total + [lindex $item 1]}]
+  }
+  set mean [expr {$total / [llength $arrivals]}]
+
+  set leaves {}
+  foreach item $arrivals {
+    lassign $item term ps
+    set net [$term getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    dict lappend leaves [$net getName] $ps
+  }
+
+  set inserted 0
+  dict for {name values} $leaves {
+    set early [expr {$mean - [tcl::mathop::+ {*}$values] / [llength $values]}]
+    if {$early < $tolerance} {
+      continue
+    }
+    set count [expr {int(round($early / $step))}]
+    set leaf [[[$block findNet $name] getFirstOutput] getInst]
+    set input [$leaf findITerm A]
+    set previous [$input getNet]
+    lassign [$leaf getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+      set buffer_name ${name}_delay_$index
+      set buffer [odb::dbInst_create $block $master [string map {/ _ [ _ ] _ . _} $buffer_name]]
+      set net [odb::dbNet_create $block [string map {/ _ [ _ ] _ . _} ${buffer_name}_net]]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $previous
+      [$buffer findITerm Y] connect $net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set previous $net
+      incr inserted
+    }
+    $input connect $previous
+  }
+  estimate_parasitics -placement
+  utl::info FLW 5 "mean register clock arrival [format %.1f $mean] ps, [dict size $leaves] leaf nets, $inserted delay buffers"
+  return $inserted
+}

@@ -1,0 +1,184 @@
+source $::env(FLOW_DIR)/platform.tcl
+
+read_db $out/5_scan.odb
+set ::env(SIGNOFF_MODE) func
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+
+# clock wires
+# The tree is routed on M4 and M5, whose resistance is well below the platform's estimate for clock
+# wires, so the tree is sized with M5's.
+set_wire_rc -clock -layer M5
+
+# macro clock pins
+# The tree builder gives macros a tree of their own, clocked well ahead of the registers. Their clock
+# pins are taken off before the tree and joined to a leaf of the registers' tree after it.
+set block [ord::get_db_block]
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![string match fakeram* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set term [$inst findITerm clk]
+  lappend macro_clocks [list $term [[$term getNet] getName]]
+  $term disconnect
+}
+
+# block clock gates
+# A hardened block's clock gate stands at the root and is no sink of this tree. It is taken off before
+# the tree, joined to the root net after it, and the tree is then delayed to meet the block's own
+# insertion delay.
+set block_gates {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set driver [[[$inst findITerm clk_core] getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    error "[$inst getName] clk_core is not driven by a clock gate"
+  }
+  set term [[$driver getInst] findITerm CLK]
+  lappend block_gates [list $term [[$term getNet] getName] [[$inst getMaster] getName]]
+  $term disconnect
+}
+
+# clock tree
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
+  -balance_levels
+set_propagated_clock [all_clocks]
+
+# Each macro clock pin joins the nearest leaf buffer that hangs on the net it was taken from, with
+# no clock gate between them.
+proc tree_root {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return $net
+    }
+    set inst [$driver getInst]
+    if {![string match clkbuf* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+      return $net
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+foreach item $macro_clocks {
+  lassign $item term net_name
+  lassign [$term getAvgXY] found x y
+  set best {}
+  set best_distance 1e12
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf* [$inst getName]]} {
+      continue
+    }
+    set leaf [[$inst findITerm Y] getNet]
+    if {[[tree_root $leaf] getName] ne $net_name} {
+      continue
+    }
+    lassign [$inst getLocation] bx by
+    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+    if {$distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    set best [$block findNet $net_name]
+    utl::warn FLW 2 "[[$term getInst] getName] clock pin keeps the root net $net_name"
+  }
+  $term connect $best
+}
+
+# leaf balance
+# Two passes, the second for what the first buffers' own delay missed.
+source $::env(FLOW_DIR)/clock_latency.tcl
+set delay_master [[ord::get_db] findMaster $::env(CTS_DELAY_BUFFER)]
+set block_master {}
+if {[llength $block_gates]} {
+  set block_master [lindex [lindex $block_gates 0] 2]
+}
+estimate_parasitics -placement
+foreach pass {1 2} {
+  balance_leaves clk_core $delay_master $::env(CTS_BALANCE_TOLERANCE) $::env(CTS_DELAY_STEP) $block_master
+}
+
+foreach item $block_gates {
+  lassign $item term net_name
+  $term connect [$block findNet $net_name]
+}
+
+# timing repair with the tree
+# Port budgets follow the propagated clock, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Buffers go between the clock port and the tree until the registers of this level meet the mean
+# clock arrival of the blocks' registers, which is the gate's output plus the block's insertion.
+if {[llength $block_gates]} {
+  lassign [lindex $block_gates 0] term net_name master
+  set file [open $::env(BUILD)/$master/${master}_slow.latency]
+  set block_latency [string trim [read $file]]
+  close $file
+  set gate_output [[$term getInst] getName]/GCLK
+  set port_net [[$block findBTerm clk_core] getNet]
+  lassign [[$block findBTerm clk_core] getFirstPinLocation] found port_x port_y
+  set stage 0
+  while {1} {
+    set own [mean_register_latency clk_core $master]
+    set blocks [expr {[pin_latency $gate_output] + $block_latency}]
+    utl::info FLW 4 "delay stage $stage: registers [format %.1f $own] ps, blocks [format %.1f $blocks] ps"
+    if {$own >= $blocks - $::env(CTS_DELAY_STEP) / 2.0 || $stage >= 60} {
+      break
+    }
+    incr stage
+    set buffer [odb::dbInst_create $block $delay_master clk_core_delay_$stage]
+    set net [odb::dbNet_create $block clk_core_delay_$stage]
+    $net setSigType CLOCK
+    foreach load [$port_net getITerms] {
+      if {[$load isInputSignal] && ![string match ICG* [[[$load getInst] getMaster] getName]]} {
+        $load connect $net
+      }
+    }
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $port_x [expr {$port_y + [ord::microns_to_dbu 2.0]}]
+    $buffer setPlacementStatus PLACED
+    estimate_parasitics -placement
+  }
+}
+
+repair_clock_nets
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# Scan shift paths are held by scan_en in functional timing. Hold repair sees them with the enable free.
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# reports
+utl::redirectFileBegin $out/reports/6_cts.txt
+report_clock_skew
+report_clock_latency
+report_design_area
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 5
+report_checks -path_delay min -group_path_count 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+utl::redirectFileEnd
+
+write_db $out/6_cts.odb
