@@ -23,6 +23,8 @@ YOSYS := yosys
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 PYTHON_ODB := openroad -no_init -no_splash -python -exit
 
+include flow/scan_sim.mk
+
 .PHONY: synth floorplan pdn place scan cts grt route final gds abstract flow check-floorplan check-floorplan-fault \
 	image ci-flow ci xcheck signoff clean FORCE
 .DELETE_ON_ERROR:
@@ -156,6 +158,7 @@ xcheck:
 # continuous integration
 ci-flow:
 	$(MAKE) scan check-floorplan check-floorplan-fault LEVEL=vpe_lane
+	$(MAKE) scan-sim-fault LEVEL=vpe_lane SCAN_SIM_STAGE=5_scan
 
 ci: ci-flow xcheck
 	/usr/bin/python3 model/vpe_schedule.py

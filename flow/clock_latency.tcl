@@ -54,6 +54,8 @@ proc register_latencies {clock {skip {}}} {
 # Leaf nets whose registers arrive early get buffers ahead of their leaf buffer, so that every leaf
 # lands near the mean arrival of the clock. Gated branches, which carry the gate's delay, set that
 # mean in a block whose registers are mostly behind gates.
+set ::clock_delay_count 0
+
 proc balance_leaves {clock master tolerance step {skip {}}} {
   set block [ord::get_db_block]
   set arrivals [register_latencies $clock $skip]
@@ -71,24 +73,26 @@ proc balance_leaves {clock master tolerance step {skip {}}} {
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
       continue
     }
-    dict lappend leaves [$net getName] $ps
+    dict lappend leaves $net $ps
   }
 
   set inserted 0
-  dict for {name values} $leaves {
+  dict for {leaf_net values} $leaves {
     set early [expr {$mean - [tcl::mathop::+ {*}$values] / [llength $values]}]
     if {$early < $tolerance} {
       continue
     }
     set count [expr {int(round($early / $step))}]
-    set leaf [[[$block findNet $name] getFirstOutput] getInst]
+    set name [$leaf_net getName]
+    set leaf [[$leaf_net getFirstOutput] getInst]
     set input [$leaf findITerm A]
     set previous [$input getNet]
     lassign [$leaf getLocation] x y
     for {set index 0} {$index < $count} {incr index} {
-      set buffer_name ${name}_delay_$index
-      set buffer [odb::dbInst_create $block $master [string map {/ _ [ _ ] _ . _} $buffer_name]]
-      set net [odb::dbNet_create $block [string map {/ _ [ _ ] _ . _} ${buffer_name}_net]]
+      incr ::clock_delay_count
+      set buffer_name [regsub -all {[^A-Za-z0-9_]+} ${name}_delay_$::clock_delay_count _]
+      set buffer [odb::dbInst_create $block $master $buffer_name]
+      set net [odb::dbNet_create $block ${buffer_name}_net]
       $net setSigType CLOCK
       [$buffer findITerm A] connect $previous
       [$buffer findITerm Y] connect $net

@@ -32,7 +32,7 @@ foreach inst [$block getInsts] {
 # insertion delay.
 set block_gates {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  if {[[$inst getMaster] getName] ni $::env(BLOCKS)} {
     continue
   }
   set driver [[[$inst findITerm clk_core] getNet] getFirstOutput]
