@@ -51,9 +51,10 @@ proc register_latencies {clock {skip {}}} {
   return $found
 }
 
-# Leaf nets whose registers arrive early get buffers ahead of their leaf buffer, so that every leaf
-# lands near the mean arrival of the clock. Gated branches, which carry the gate's delay, set that
-# mean in a block whose registers are mostly behind gates.
+# Registers that arrive early are moved behind a chain of buffers hung on their own clock net, so
+# that every leaf lands near the mean arrival of the clock. Gated branches, which carry the gate's
+# delay, set that mean in a block whose registers are mostly behind gates. Clock gates on the same net
+# stay where they are.
 set ::clock_delay_count 0
 
 proc balance_leaves {clock master tolerance step {skip {}}} {
@@ -69,25 +70,26 @@ proc balance_leaves {clock master tolerance step {skip {}}} {
   foreach item $arrivals {
     lassign $item term ps
     set net [$term getNet]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    if {[$net getFirstOutput] eq "NULL"} {
       continue
     }
-    dict lappend leaves $net $ps
+    dict lappend leaves $net [list $term $ps]
   }
 
   set inserted 0
-  dict for {leaf_net values} $leaves {
-    set early [expr {$mean - [tcl::mathop::+ {*}$values] / [llength $values]}]
+  dict for {leaf_net items} $leaves {
+    set sum 0.0
+    foreach item $items {
+      set sum [expr {$sum + [lindex $item 1]}]
+    }
+    set early [expr {$mean - $sum / [llength $items]}]
     if {$early < $tolerance} {
       continue
     }
-    set count [expr {int(round($early / $step))}]
+    set count [expr {max(1, int(round($early / $step)))}]
     set name [$leaf_net getName]
-    set leaf [[$leaf_net getFirstOutput] getInst]
-    set input [$leaf findITerm A]
-    set previous [$input getNet]
-    lassign [$leaf getLocation] x y
+    lassign [[[$leaf_net getFirstOutput] getInst] getLocation] x y
+    set previous $leaf_net
     for {set index 0} {$index < $count} {incr index} {
       incr ::clock_delay_count
       set buffer_name [regsub -all {[^A-Za-z0-9_]+} ${name}_delay_$::clock_delay_count _]
@@ -101,9 +103,13 @@ proc balance_leaves {clock master tolerance step {skip {}}} {
       set previous $net
       incr inserted
     }
-    $input connect $previous
+    foreach item $items {
+      set term [lindex $item 0]
+      $term disconnect
+      $term connect $previous
+    }
   }
   estimate_parasitics -placement
-  utl::info FLW 5 "mean register clock arrival [format %.1f $mean] ps, [dict size $leaves] leaf nets, $inserted delay buffers"
+  utl::info FLW 5 "mean register clock arrival [format %.1f $mean] ps, [dict size $leaves] clock nets, $inserted delay buffers"
   return $inserted
 }

@@ -93,6 +93,8 @@ foreach item $macro_clocks {
   $term connect $best
 }
 
+write_db $out/6_1_tree.odb
+
 # leaf balance
 # Two passes, the second for what the first buffers' own delay missed.
 source $::env(FLOW_DIR)/clock_latency.tcl
