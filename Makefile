@@ -180,3 +180,4 @@ clean:
 	rm -rf $(OUT)
 
 FORCE:
+include checks/power/power.mk

@@ -32,16 +32,19 @@ add_pdn_connect -grid sram -layers {M5 M6}
 # upper grid of the top
 # M7 straps cross the lanes' M6 pins and the top's own M6 straps. M8 and M9 carry power only and
 # pass under the bumps, VDD at (25 + 50i, 25 + 50j) um and VSS 25 um further in x and y, so every
-# bump lands on a strap of its net.
+# bump lands on a strap of its net. Each is a pair of 2 um straps, the widest the layers take,
+# since the drop along them is most of the top's share at 1.25 times full load.
 if {$design eq "vpe_top"} {
   set core_box [$block getCoreArea]
   set core_x [ord::dbu_to_microns [$core_box xMin]]
   set core_y [ord::dbu_to_microns [$core_box yMin]]
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 1.35
-  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {25.0 - 1.6}] -pitch 50.0 \
-    -offset [expr {25.0 - 0.8 - $core_y}]
-  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {25.0 - 1.6}] -pitch 50.0 \
-    -offset [expr {25.0 - 0.8 - $core_x}]
+  foreach side {-2.2 0.2} {
+    add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 23.0 -pitch 50.0 \
+      -offset [expr {25.0 + $side - $core_y}] -starts_with POWER
+    add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 23.0 -pitch 50.0 \
+      -offset [expr {25.0 + $side - $core_x}] -starts_with POWER
+  }
 
   # The kit's via arrays between these straps break the cut spacing rules, so the cuts are spread.
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
