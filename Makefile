@@ -181,3 +181,4 @@ clean:
 
 FORCE:
 include checks/power/power.mk
+include checks/checks.mk
