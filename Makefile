@@ -26,7 +26,7 @@ PYTHON_ODB := openroad -no_init -no_splash -python -exit
 include flow/scan_sim.mk
 
 .PHONY: synth floorplan pdn place scan cts grt route final gds abstract flow check-floorplan check-floorplan-fault \
-	image ci-flow ci xcheck signoff clean FORCE
+	image ci-flow ci xcheck signoff clean
 .DELETE_ON_ERROR:
 .SECONDARY:
 
