@@ -6,7 +6,6 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 # detailed route
 # The guides come from the global route saved with the database.
 detailed_route -output_drc $out/reports/8_route_drc.rpt -output_maze $out/logs/8_maze.log \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -droute_end_iter 64 -verbose 1
 set violations [detailed_route_num_drvs]
 if {$violations > 0} {

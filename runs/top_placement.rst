@@ -28,3 +28,40 @@ The report lists the worst path of each group. Apart from the lane pins, the wor
 bounded clock crossing into ``u_regs/xrdata``, with 157 ps to spare. Slack of the top's own register
 paths was not separated from the lane-pin paths in this run, so the TNS of -779.7 ns is mostly, but
 not provably only, the lane pins. Routing, clock trees and hold were not run.
+
+Run T2
+------
+
+Run T2 placed the top again at commit 43b031d, with one reset pipeline for each lane and the lane views
+written from the lane after its clock tree (run L4, ``ABSTRACT_STAGE=6_cts``). The views carry the
+lane's real insertion delay (439 ps mean at the registers, SS), so the slack at the lane pins now means
+something, although the lane is not routed yet. The top's own clock is still ideal at placement.
+
+Setup missed by 454 ps (TNS -91.6 ns). Every failing path of the report ends at ``u_lane3``, the lane
+furthest from the west region, and starts in the register block or the tracking controller.
+
+::
+
+   u_regs/cfg_valid[0]_reg/CLK                    0.00
+   _433_/Y (AND4x2_ASAP7_75t_L)                 338.53   request selection in the west region
+   _507_/Y (AO21x2_ASAP7_75t_L)                 658.43
+   place8279/Y (BUFx6f_ASAP7_75t_R)            1112.67   six repeaters along the south channel
+   u_lane3/upd_data[23] (vpe_lane)             1139.02
+   u_lane3/clk_core                             862.00   macro clock tree delay -366.68
+   library setup time                           685.36
+   slack (VIOLATED)                            -453.66
+
+The update bus leaves the tracking controller through about 340 ps of selection logic and then runs
+some 600 um east to lane 3 through repeaters of about 70 ps each. The lane keeps 445 ps of its cycle
+for that side of the path, and the wire alone takes more. Once the top's tree is built and delayed to
+the lane's insertion, launch and capture both move by about 440 ps, so the miss stays. This is a fault
+of the RTL, not of the flow: the update bus, and with it the coefficient and BIST buses that share
+the channel, needs a register stage in the south channel next to each far lane. The update latency has
+room for it (34 cycles against the bound of 40). The ready that returns from each lane enters the
+tracking logic through ten cells without a register, so registering it as well costs one cycle of the
+12-cycle update interval unless the lane raises its ready one cycle earlier, which means a change to
+the lane. Neither change was made in this run.
+
+The same run shows 88.7% of the top's own flops behind clock gates (4,700 of 5,298), below the 92%
+that the specification asks for; the whole engine is at 95.1% (40,036 of 42,078 flops with the four
+lanes). The lane gates stood 3.3 to 4.3 um from the ``clk_core`` pin after placement.

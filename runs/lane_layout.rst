@@ -1,0 +1,127 @@
+Lane layout, run L4
+===================
+
+Run L4 rebuilt the lane from a clean build folder at commit eade97a and took it past placement. Synthesis
+gave 93,368 cells (10,858 um2), and global placement -74.7 ps (TNS -14.7 ns), as in L3.
+
+Timing repair after scan
+------------------------
+
+The scan stage now ends with ``repair_timing`` at SS with ideal clocks, with SLVT cells allowed for the
+first time in the flow. It cleared every setup violation, mostly by swapping Vt.
+
+::
+
+   [INFO RSZ-0094] Found 1512 endpoints with setup violations.
+       final |       4 |     643 |       25 |      2 |    13 |    +0.0% |    0.154 |     -355.6 |        0.0 |      0
+   [INFO RSZ-0051] Resized 643 instances: 20 up, 0 up match, 0 down, 623 VT
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - L3, after scan
+     - L4, after scan and repair
+   * - WNS (ps)
+     - -122.4
+     - +0.15
+   * - TNS (ns)
+     - -51.6
+     - 0
+   * - Design area (um2, cells and macros)
+     - 16,674 (placement)
+     - 17,555
+   * - Utilization
+     - 52%
+     - 55%
+
+Clock tree
+----------
+
+The first tree was built with the stock builder, with the bank clock pins taken off before the tree and
+joined to the nearest leaf buffer after it. The builder's report mixed the two corners of the session
+and showed 282 ps of skew. A run of one corner (SS, placement parasitics, the tree's wires at M5's
+resistance) gave the real spread from the saved tree ``6_1_tree.odb``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Clock arrival at SS (ps, bins of 25)
+     - Count
+   * - behind a clock gate
+     - 400 to 450
+     - 8,826
+   * - free-running
+     - 375 to 450
+     - 361
+   * - coefficient banks
+     - 325 to 375
+     - 4
+
+The gated registers set the mean (441 ps), since 96% of the flops are behind a gate. The free-running
+registers and the banks were early. The flow now moves the registers of each early clock net behind a
+chain of buffers hung on that net, in two passes, and leaves the clock gates on the net where they are.
+A first version delayed the leaf buffer itself, which also delayed the clock gates on that net and their
+whole branches, so the mean rose by 40 ps and the second pass asked for 1,418 buffers. That run was
+stopped.
+
+With 141 delay buffers the registers lie between 400 and 500 ps. The banks overshot to 500 to 575 ps,
+because their chain drives the bank's clock pin over a longer wire than the 15 ps a stage assumes. That
+costs hold at the bank inputs, where most of the 5,925 hold buffers went, and setup on the read paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure after the tree (both corners in one session)
+     - L4
+   * - Setup WNS, SS (ps)
+     - -13.1 (after repair -0.2, then hold buffers and legalisation)
+   * - Setup TNS (ns)
+     - -0.22
+   * - Hold WNS (ps)
+     - +5.1
+   * - Hold buffers
+     - 5,925
+   * - Design area (um2)
+     - 18,633 (58%)
+
+An earlier tree of this run lost its database, because the stage stopped on a script error after its
+reports were written. Its figures (setup -13.1 ps, hold +0.16 ps, 1,424 hold buffers) came from a tree
+without the balance, so they are not comparable.
+
+Global route
+------------
+
+Global routing on M2 to M6 with a 0.3 reduction of every layer's capacity left no overflow. Usage was
+48% on M3, the busiest layer, and 30% overall, for 716 mm of wire.
+
+::
+
+   [INFO GRT-0096] Final congestion report:
+   M2              620820        245568           39.56%             0 /  0 /  0
+   M3              829842        397919           47.95%             0 /  0 /  0
+   Total          3238800        975590           30.12%             0 /  0 /  0
+
+Global-route parasitics put the worst setup path at -115.9 ps, 2,190 endpoints, against -13.1 ps with
+placement estimates. Repair took 40 minutes with one to three busy cores, mostly Vt swaps, and
+ended at +0.03 ps. Hold repair then added 689 buffers. After legalisation and the incremental route
+the stage reported:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure after global route (both corners in one session)
+     - L4
+   * - Setup WNS, SS (ps)
+     - -24.8
+   * - Setup TNS (ns)
+     - -0.38
+   * - Hold WNS (ps)
+     - +7.0
+   * - Overflow
+     - 0
+   * - Design area (um2)
+     - 18,736 (58%)
+
+Detailed routing started from this database with setup within 3% of the period.
