@@ -24,7 +24,7 @@ proc mean_register_latency {clock {skip {}}} {
 
 proc pin_latency {name} {
   sta::worst_slack_cmd max
-  set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+  set pin [get_pins $name]
   set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
   if {$path eq "NULL"} {
     error "$name has no clock arrival"

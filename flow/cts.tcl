@@ -120,8 +120,9 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Buffers go between the clock port and the tree until the registers of this level meet the mean
-# clock arrival of the blocks' registers, which is the gate's output plus the block's insertion.
+# The registers of this level and those of the blocks meet at one mean clock arrival. A block's
+# registers arrive at its gate's output plus its own insertion. Buffers go between the clock port and
+# the tree of this level while that is early, or ahead of the gates while the blocks are.
 if {[llength $block_gates]} {
   lassign [lindex $block_gates 0] term net_name master
   set file [open $::env(BUILD)/$master/${master}_slow.latency]
@@ -131,23 +132,37 @@ if {[llength $block_gates]} {
   set port_net [[$block findBTerm clk_core] getNet]
   lassign [[$block findBTerm clk_core] getFirstPinLocation] found port_x port_y
   set stage 0
-  while {1} {
+  set previous_gap 0.0
+  while {$stage < 80} {
     set own [mean_register_latency clk_core $master]
     set blocks [expr {[pin_latency $gate_output] + $block_latency}]
+    set gap [expr {$own - $blocks}]
     utl::info FLW 4 "delay stage $stage: registers [format %.1f $own] ps, blocks [format %.1f $blocks] ps"
-    if {$own >= $blocks - $::env(CTS_DELAY_STEP) / 2.0 || $stage >= 60} {
+    if {abs($gap) <= $::env(CTS_DELAY_STEP) / 2.0 || $gap * $previous_gap < 0} {
       break
     }
+    set previous_gap $gap
     incr stage
     set buffer [odb::dbInst_create $block $delay_master clk_core_delay_$stage]
     set net [odb::dbNet_create $block clk_core_delay_$stage]
     $net setSigType CLOCK
-    foreach load [$port_net getITerms] {
-      if {[$load isInputSignal] && ![string match ICG* [[[$load getInst] getMaster] getName]]} {
-        $load connect $net
+    if {$gap < 0} {
+      set source $port_net
+      foreach load [$port_net getITerms] {
+        if {[$load isInputSignal] && ![string match ICG* [[[$load getInst] getMaster] getName]]} {
+          $load disconnect
+          $load connect $net
+        }
+      }
+    } else {
+      set source [$term getNet]
+      foreach item $block_gates {
+        set gate_clock [lindex $item 0]
+        $gate_clock disconnect
+        $gate_clock connect $net
       }
     }
-    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm A] connect $source
     [$buffer findITerm Y] connect $net
     $buffer setLocation $port_x [expr {$port_y + [ord::microns_to_dbu 2.0]}]
     $buffer setPlacementStatus PLACED

@@ -1,9 +1,12 @@
 Runs
 ====
 
-Each run is named by level and number. Figures are setup slack at SS with ideal clocks and the locked
-uncertainty, from the flow's own report after global placement (``build/LEVEL/reports/4_place.txt``).
-Hold, overflow and DRC are not measured before routing.
+Each run is named by level and number, and a run that goes through several stages has a row for each.
+Figures are the flow's own reports (``build/LEVEL/reports/``) with the locked uncertainty. Up to scan
+they are setup slack at SS with ideal clocks. From the clock tree on, the session loads SS and FF, so
+setup and hold are the worst of the two corners, with propagated clocks and estimated parasitics (placement for the
+tree, global routes after global route). Hold, overflow and DRC are not measured before the stage that
+gives them.
 
 .. list-table::
    :header-rows: 1
@@ -58,3 +61,43 @@ Hold, overflow and DRC are not measured before routing.
      - not run
      - 10,857 (synthesis)
      - lane_placement.rst
+   * - L4
+     - eade97a to 5a33ada
+     - global placement, scan with repair
+     - -74.7 (placement), +0.15 (after scan and repair)
+     - -14.7, 0
+     - not run
+     - not run
+     - not run
+     - 10,858 (synthesis); 17,555 um2 with macros (55%)
+     - lane_layout.rst
+   * - L4
+     - 80aef38
+     - clock tree with repair
+     - -13.1
+     - -0.22
+     - +5.1 (5,925 hold buffers)
+     - not run
+     - not run
+     - 18,633 um2 with macros (58%)
+     - lane_layout.rst
+   * - L4
+     - 43b031d
+     - global route with repair
+     - -24.8
+     - -0.38
+     - +7.0
+     - 0
+     - not run
+     - 18,736 um2 with macros (58%)
+     - lane_layout.rst
+   * - T2
+     - 43b031d
+     - global placement, scan with repair
+     - -453.7 (placement), -229.4 (after scan and repair)
+     - -91.6, -25.1
+     - not run
+     - not run
+     - not run
+     - 142,754 um2 with lanes and macros (86%)
+     - top_placement.rst

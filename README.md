@@ -4,56 +4,68 @@ Clinker-VPE is a G.fast vectoring engine for one quarter of the band: 4 lines by
 
 <img src="runs/vpe_top_place.png" width="700" alt="vpe_top after global placement, four lanes east of the error-buffer SRAMs">
 
-The design is not signed off. It has reached global placement at both levels, and the trial-netlist work is still open.
+The design is not signed off. The lane has its clock tree and global route and is being routed in detail (run L4). The top is placed against lane views written after the lane's clock tree (run T2), and its update bus to the far lanes misses timing by design, so the top needs an RTL change before its layout can close. The RTL is not frozen.
 
 ## Targets and results
 
-Figures come from commit aa42c79 unless stated, and each names its run (see runs/runs.rst).
+Each figure names its run (runs/runs.rst) and the commit of that run.
 
-| target | specification | measured | run |
+| target | specification | measured | run, commit |
 |---|---|---|---|
-| tone-vector rate | one per 4/C cycles (C = 4) | 1 cycle | bench test=workload, signoff `bench` |
-| update rate per lane | one per 48/C cycles | 12 cycles | bench test=workload |
-| tone-vector latency | 16 cycles | 16 cycles | bench, every run |
-| update latency | 40 cycles | 34 cycles from the first request beat, 35 back to back | lane unit simulation |
-| lane cells | 27,000 (estimate), 81,000 for the `size` check | 93,364 at C = 4 | lane synthesis L2 |
-| top own cells | 18,000 (estimate) | 22,178 | top synthesis T1 |
-| lane standard-cell area | 3,400 to 5,000 um2 (floorplan window) | 10,857 um2 | lane synthesis L2 |
-| lane setup WNS at placement | -45 ps or better | -74.7 ps (TNS -14.7 ns), -122.4 ps with scan flops | lane placement L3 |
-| top setup WNS at placement | -45 ps or better | -1,593 ps against a lane view without a clock tree | top placement T1 |
-| lane utilization | 54% | 52% | lane placement L2 |
-| lane outline | 1.2:1 | 165.7 x 198.7 um (1.20:1) | lane floorplan L2 |
-| flops behind clock gates | 92% | 96.1% (lane), 88.9% (top own) | placement reports |
-| mutants | 26 of 30, 14 of 20 | passed at both levels, 4 survivors each, not yet answered by tests | signoff `mutants` |
-| scan chains | at most 500 flops | 20 chains a lane, about 460 flops each | lane scan stage |
-| four-state simulation | no control output unknown after reset | passes | `make xcheck` |
+| tone-vector rate | one per 4/C cycles (C = 4) | 1 cycle | bench test=workload, CI at b9b3a9f |
+| update rate per lane | one per 48/C cycles | 12 cycles | bench test=workload, CI at b9b3a9f |
+| tone-vector latency | 16 cycles | 16 cycles | bench, every run, CI at b9b3a9f |
+| update latency | 40 cycles | 34 cycles from the first request beat | lane unit simulation, aa42c79 |
+| lane cells | 27,000 (estimate), 81,000 for the `size` check | 93,368 at C = 4 | L4 synthesis, eade97a |
+| top own cells | 18,000 (estimate) | 22,166 | T2 synthesis, 7b3f203 |
+| lane standard-cell area | 3,400 to 5,000 um2 (floorplan window) | 10,858 um2 at synthesis | L4, eade97a |
+| lane setup WNS at placement, with scan | -45 ps or better | +0.15 ps after repair (-74.7 ps before, no scan) | L4 scan stage, eade97a |
+| lane setup WNS after the tree / global route | met at sign-off | -13.1 ps / -24.8 ps (hold +5.1 / +7.0 ps) | L4, 80aef38 and 43b031d |
+| lane routing overflow | none | 0 (M3 at 48%) | L4 global route, 43b031d |
+| top setup WNS at placement, with scan | -45 ps or better | -229.4 ps (-453.7 ps before repair) | T2, 43b031d |
+| lane utilization | 54% | 55% after scan, 58.2% after the tree | L4, own check `check-utilization` |
+| lane outline | 1.2:1 | 165.7 x 198.7 um (1.199) | L4, own check |
+| top channels, aspect | 12 um, about 3.5:1 | 12.0 um, 781.8 x 217.1 um (3.60) | T2, own check |
+| flops behind clock gates | 92% | 96.1% (lane), 88.7% (top own), 95.1% whole | L4 and T2, own check |
+| SLVT share | at most 35% of cells | 3.4% (lane), 3.0% (top) | L4 after the tree, T2 after scan, own check |
+| scan chains | at most 500 flops | lane 20 chains of 455 to 460, top 96 chains of 60 to 460 | scan shift simulation on the scan stage |
+| clock skew within the lane | 100 ps across the hierarchy | registers 400 to 500 ps at SS, banks 500 to 575 ps | L4 after the tree, estimated parasitics |
+| idle and showtime power | 15% and 35% of full load | 1.1% and 5.1% of 183 mW | own check on placed databases (scan stage of L4 and T2) |
+| SRAMs enabled in idle | none | 0 of 18 | own check, idle run |
+| IR drop at 1.25x full load | 3% per rail | VDD 4.56%, VSS 4.65% | own check on placed databases, grid before 43b031d |
+| mutants | 26 of 30, 14 of 20 | passed at both levels, 4 survivors each | signoff `mutants`, CI at b9b3a9f |
+| four-state simulation | no control output unknown after reset | passes | `make xcheck`, CI at b9b3a9f |
 
-Not measured yet: routing, clock trees, parasitics, signoff timing in every mode and corner, power, IR drop, DRC, LVS, scan shift simulation, hold.
+Not measured yet: detailed routing, parasitics from the routed layout, sign-off timing in every mode and corner, DRC, LVS, the whole `signoff run` at either level, flat timing and skew across the hierarchy on final netlists, coverage.
 
 ## Open and closed
 
-Closed: specification, interface and review documents; reference model and slot cycle model; the whole RTL at full size; the self-checking top-level bench (ten runs); constraints for both levels and all three modes; the flow through scan stitching at both levels.
+Closed: specification, interface and review documents; reference model and slot cycle model; the whole RTL at full size; the self-checking top-level bench (ten runs); constraints for both levels and all three modes; the flow through global route for the lane and through scan for the top; one reset pipeline for each lane; the project's own checks (floorplan figures, SLVT share, chains, clock gating, lane gates, flat timing and skew, power ratios, SRAM idle, IR drop, scan shift simulation, four-state simulation), each seen to fail on a bad input.
 
 Open:
-- Lane size. 93,364 cells against the 27,000 estimate, with `MAC_CELLS` = 4. The five complex 18x18 multipliers and the reciprocal take about 55,000 cells. The lane outline therefore grows to about 166 x 199 um and the top to about 820 x 225 um. `vpe_lane:size` is pending.
-- Lane setup timing at placement is -74.7 ps, and -122.4 ps once the scan flops are in. The worst paths are the first stage of the scale multiplier and the reciprocal squares, with no timing repair run yet.
-- The top's placed timing is read against a lane view written before the lane's clock tree, so its slack is not yet meaningful at the lane pins.
+- Top timing. The update bus leaves the tracking controller in the west region and reaches lane 3 some 600 um east through about 340 ps of selection logic and six repeaters (run T2, top_placement.rst). It needs a register stage in the south channel next to the far lanes, and registering the lanes' ready costs one cycle of the update interval unless the lane raises it one cycle earlier.
+- Lane routing, the lane's views from the routed lane, and the top's clock tree and routing. The top's tree is delayed to the lane's insertion (439 ps mean at the lane registers after the lane's tree, L4) by a chain of buffers at the root, with the lane gates ahead of it.
+- Lane size. 93,368 cells against the 27,000 estimate, with `MAC_CELLS` = 4. The five complex 18x18 multipliers and the reciprocal take about 55,000 cells. `vpe_lane:size` is pending.
+- Lane utilization after the tree is 58.2% against 54%, mostly hold buffers (5,925) and repair.
+- The top's own flops are 88.7% behind clock gates against 92%.
+- IR drop is 4.6% against 3%, on placed databases with the grid before the paired M8 and M9 straps of 43b031d, which have not been measured yet.
+- The coefficient banks' clocks overshoot the register mean by up to 130 ps after the tree's balance (L4), which costs hold buffers at the bank inputs.
 - C = 2 is specified and modelled but not built.
-- Synthesis merges the four lane reset pipelines into one register chain, which then drives all four lanes.
-- The top-level bench interrupts register accesses with a register reset at eight points, but not a coefficient commit held back by an update, which is the case of review finding S4.
-- The mutant survivors (two in lane control, two in the update engine at each level) have not been answered with better tests.
-- CI takes about 60 minutes on 8 threads (a clean run of `make ci` at commit 7558bf7), three times its 20-minute aim, mostly in the lane's synthesis and placement and the mutant runs.
+- The top-level bench does not yet cover a coefficient commit held back by an update during a register reset (review finding S4), and the mutant survivors (two in the update engine and two in arithmetic at the lane, two in lane control and two in the update engine at the top) have no answering tests yet.
+- Coverage is not measured in CI, and the RTL is not frozen.
+- The scan shift simulation cannot see two flops swapped within one chain, since the stitcher records no chain order.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file |
-| tb/ | top-level bench, memory models, four-state bench |
+| tb/ | top-level bench, memory models, four-state bench, scan shift bench and chain tracer |
 | model/ | bit-exact arithmetic model and issue-slot cycle model |
 | tests/cases/ | generated model vectors, with their generator tests/make_cases.py |
 | constraints/ | SDC for each level, all modes |
-| flow/ | Yosys and OpenROAD scripts, one per stage |
+| flow/ | Yosys and OpenROAD scripts, one per stage, and the settings of each level |
+| checks/ | the project's own checks of targets that `signoff` does not measure |
 | signoff/ | sign-off configurations and the specification's limits |
 | doc/ | specification, interface, design review, integration notes |
 | runs/ | run table, run records and layout pictures |
@@ -64,10 +76,13 @@ The flow needs Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog, K
 
 ## Use
 
-    make ci                       # the test command: lane flow to scan, four-state run, benches, mutants, early checks
+    make ci                       # the test command: lane flow to scan, scan shift and four-state runs, benches, mutants, early checks
     make xcheck                   # four-state simulation from reset in Icarus
-    make place LEVEL=vpe_lane     # one level to global placement
-    make scan LEVEL=vpe_top       # the top, after the lane's views
-    signoff run signoff/vpe_lane.toml
+    make grt LEVEL=vpe_lane       # one level to a stage: synth floorplan pdn place scan cts grt route final gds
+    make scan LEVEL=vpe_top       # the top, after the lane's views (ABSTRACT_STAGE picks the lane stage they come from)
+    make scan-sim LEVEL=vpe_lane  # scan shift simulation of a level's final netlist
+    make checks                   # the project's own checks on the final databases
+    make power-ratios sram-idle ir-drop
+    make signoff                  # both levels to GDS and the whole sign-off run, lane first
 
-`build/` is where every result goes. Nothing under it is committed.
+`build/` is where every result goes. Nothing under it is committed. A stage is rerun when the content of one of its source inputs changes.
