@@ -65,3 +65,35 @@ the lane. Neither change was made in this run.
 The same run shows 88.7% of the top's own flops behind clock gates (4,700 of 5,298), below the 92%
 that the specification asks for; the whole engine is at 95.1% (40,036 of 42,078 flops with the four
 lanes). The lane gates stood 3.3 to 4.3 um from the ``clk_core`` pin after placement.
+
+Clock tree trial on T2
+----------------------
+
+The top's clock tree was built on the T2 placement with the lane views after the lane's tree, to try
+the flow's balance across the hierarchy before the lane is routed. The builder gave the top's own
+registers a mean arrival of 803 ps at SS (placement parasitics), and the leaf balance took it to 854 ps
+with 1,107 delay buffers. Each lane's registers arrive at the lane gate's output plus the lane's own
+insertion (439 ps, run L4), which came to 638 ps, so the lanes were 268 ps early. Nine buffers ahead
+of the four lane gates closed the gap to 3.6 ps.
+
+::
+
+   [INFO FLW-0004] delay stage 0: registers 905.2 ps, blocks 637.5 ps
+   [INFO FLW-0004] delay stage 9: registers 873.2 ps, blocks 876.8 ps
+
+Repair then stopped the stage. Setup after repair was -396.5 ps, worst at the enable of a clock gate in
+the tracking controller, and hold at the fast corner was -172.3 ps at the tracking controller's sample
+registers, behind the error-buffer SRAMs. Hold repair ran out of buffers after 7,526 of them.
+
+::
+
+   final |      29 |    1098 |       85 |      5 |    71 |    +0.0% | -396.538 |   -28378.9 |  -167952.1 |   1094 | u_tracking/_8494_/ENA
+   final |       0 |    7526 |            0 |    +0.4% | -172.321 | -14690.662 | u_tracking/sample_b[32]_reg/D
+   [ERROR RSZ-0060] Max buffer count reached.
+
+The top's tree is twice as deep as the lane's for a fifth of the registers, because the builder puts
+the clock gates on a tree of their own (79 sinks, five levels) and hangs a second tree below each gate.
+With 870 ps of insertion, 5% of derate on each side of a path that crosses into a lane is worth about
+45 ps. The next attempt should clock the top's gates from a shallow trunk next to the root, so that the
+top's registers land near the lanes' 640 ps without delay at the lane gates, and look at how the
+error-buffer SRAMs' clock pins join the tree, since the hold misses sit behind them.
