@@ -125,3 +125,7 @@ the stage reported:
      - 18,736 (58%)
 
 Detailed routing started from this database with setup within 3% of the period.
+
+.. image:: vpe_lane_grt.png
+   :width: 500
+   :alt: vpe_lane after global route, the four banks in the north row and every port on the south edge
