@@ -162,8 +162,8 @@ ci-flow:
 
 ci: ci-flow xcheck
 	/usr/bin/python3 model/vpe_schedule.py
-	signoff run signoff/vpe_lane.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/ci/vpe_lane
-	signoff run signoff/vpe_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/ci/vpe_top
+	signoff run signoff/vpe_lane.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/ci/vpe_lane
+	signoff run signoff/vpe_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/ci/vpe_top
 	signoff run signoff/vpe_lane.toml --early $(BUILD)/vpe_lane/5_scan.odb -j $(THREADS)
 	$(MAKE) synth LEVEL=vpe_top
 	signoff run signoff/vpe_top.toml --early $(BUILD)/vpe_top/1_synth.v -j $(THREADS)

@@ -48,3 +48,14 @@ reason = "scan flops and the top's own chains are added by the flow after synthe
 
 [power]
 workload = "test=workload"
+
+# state registers hold only their named codes
+[[coverage.exclude]]
+module = "vpe_mbist"
+text = ["default: begin"]
+reason = "state is reset to IDLE and written only with the six named codes of state_t, so codes 6 and 7 never occur"
+
+[[coverage.exclude]]
+module = "vpe_regport"
+text = ["default: begin"]
+reason = "state is reset to IDLE and written only with the three named codes of state_t, so code 3 never occurs"

@@ -1044,6 +1044,85 @@ module vpe_top_tb;
     end
   endfunction
 
+  // rounding edges
+  // A vector is built so that one part of one output row sums to within eight units of the point where its
+  // 14-bit rounding turns, by solving for one sample part modulo 2^14. Any error in a coefficient or product
+  // of that row then shows in the output about half of the time. A matrix with only even coefficients
+  // cannot reach that point and gets a random vector.
+  function automatic longint row_sum(matrix_t matrix, vector_t vector, int r, bit imaginary);
+    longint sum;
+    sum = 0;
+    for (int k = 0; k < 4; k++) begin
+      if (imaginary)
+        sum += coef_re(matrix, r, k) * sample_im(vector, k) + coef_im(matrix, r, k) * sample_re(vector, k);
+      else
+        sum += coef_re(matrix, r, k) * sample_re(vector, k) - coef_im(matrix, r, k) * sample_im(vector, k);
+    end
+    return sum;
+  endfunction
+
+  function automatic vector_t edge_vector(matrix_t matrix);
+    vector_t vector;
+    int r;
+    int k;
+    bit imaginary;
+    bit solve_im;
+    longint multiplier;
+    longint inverse;
+    longint target;
+    longint value;
+    longint sum;
+    for (int attempt = 0; attempt < 64; attempt++) begin
+      vector = random_vector();
+      r = random_below(4);
+      k = random_below(4);
+      imaginary = random_below(2) == 1;
+      solve_im = random_below(2) == 1;
+      if (imaginary)
+        multiplier = solve_im ? coef_re(matrix, r, k) : coef_im(matrix, r, k);
+      else
+        multiplier = solve_im ? -coef_im(matrix, r, k) : coef_re(matrix, r, k);
+      if (multiplier[0] == 1'b0)
+        continue;
+      if (solve_im)
+        vector[24 * k + 12 +: 12] = '0;
+      else
+        vector[24 * k +: 12] = '0;
+      inverse = multiplier;
+      for (int iteration = 0; iteration < 4; iteration++)
+        inverse = (inverse * (2 - multiplier * inverse)) & 16383;
+      target = 8192 + random_range(-8, 7);
+      value = ((target - row_sum(matrix, vector, r, imaginary)) * inverse) & 16383;
+      if (value >= 8192)
+        value -= 16384;
+      if (value < -2048 || value > 2047)
+        continue;
+      if (solve_im)
+        vector[24 * k + 12 +: 12] = value[11:0];
+      else
+        vector[24 * k +: 12] = value[11:0];
+      sum = row_sum(matrix, vector, r, imaginary);
+      if ((sum & 16383) != target) begin
+        fail($sformatf("edge vector for row %0d missed its target: sum %0d, target %0d", r, sum, target));
+        break;
+      end
+      if (sum >= -33546240 && sum < 33546240)
+        return vector;
+    end
+    return random_vector();
+  endfunction
+
+  function automatic void push_edge_symbol(int d);
+    vector_item_t item;
+    for (int t = 0; t < 512; t++) begin
+      item.first = t == 0;
+      item.data = edge_vector(latest(d, t));
+      item.not_before = 0;
+      item.require_latest = 0;
+      items[d].push_back(item);
+    end
+  endfunction
+
   sample_t report_samples [REPORT_SAMPLES];
   bit tone_flag [512];
 
@@ -1190,6 +1269,8 @@ module vpe_top_tb;
     strict_all();
     push_symbol(0, 0, 512);
     push_symbol(1, 0, 512);
+    push_edge_symbol(0);
+    push_edge_symbol(1);
     wait_vectors_done();
   endtask
 
@@ -1706,6 +1787,50 @@ module vpe_top_tb;
     final_check();
   endtask
 
+  // commit held by an update across a register reset
+  // The reset ends the commit's handshake without an acknowledge. The core side still performs the commit
+  // once the update is written, and a COEF_DATA read raised in the first cycle after the release must get
+  // its own acknowledge and data, which it can have only after the commit.
+  task automatic commit_across_register_reset(int tone, bit matrix);
+    matrix_t value;
+    logic [31:0] unused;
+    logic [31:0] word;
+    bit commit_aborted;
+    bit read_aborted;
+    longint from;
+    int stream_left;
+    select_tone(tone, matrix);
+    value = staged[tone % 4];
+    abort_on_register_reset = 1;
+    from = cycle;
+    fork
+      access_register(1, ADDR_COEF_COMMAND, 32'd2, unused, commit_aborted);
+    join_none
+    reg_cycles(12);
+    #2.9ns;
+    rst_reg_n = 1'b0;
+    void'(add_version(int'(matrix), tone, value, from));
+    reg_cycles(3);
+    fork
+      access_register(0, ADDR_COEF_DATA + 16'd5, '0, word, read_aborted);
+    join_none
+    @(negedge clk_reg);
+    rst_reg_n = 1'b1;
+    stream_left = items[1].size();
+    while (reg_completed < reg_issued)
+      @(posedge clk_reg);
+    abort_on_register_reset = 0;
+    if (!commit_aborted)
+      fail($sformatf("commit to tone %0d acknowledged before the register reset, so it was not held by its update",
+                     tone));
+    if (read_aborted || word !== value[32 * 5 +: 32])
+      fail($sformatf("COEF_DATA word 5 read in the first cycle after a register reset gave %h, expected %h", word,
+                     value[32 * 5 +: 32]));
+    if (stream_left < 100)
+      fail($sformatf("%0d vectors of the stream left at the register reset release, so the commit may not have been held across it",
+                     stream_left));
+  endtask
+
   // registers and coefficient access
   task automatic test_coef();
     logic [31:0] data;
@@ -1720,6 +1845,7 @@ module vpe_top_tb;
     int tone;
     int index_commit;
     int index_update;
+    int index_between;
     int contest_tone [$];
     int contest_commit [$];
     int contest_update [$];
@@ -1784,6 +1910,27 @@ module vpe_top_tb;
                      latest(0, 81)));
     staged[1] = result;
 
+    // Staging accesses leave the banks alone, and a commit or load takes exactly one access of the lane's four
+    // banks, so each must add four enables while the engine is otherwise quiet.
+    for (int lane = 0; lane < 4; lane++) begin
+      longint enables_before;
+      tone = 120 + lane;
+      enables_before = bank_enables;
+      stage(tone, 1'(lane), random_matrix(9000, 0));
+      commit(tone, 1'(lane));
+      if (bank_enables - enables_before != 4)
+        fail($sformatf("%0d bank enables for 16 staging writes and a commit to tone %0d, expected 4",
+                       bank_enables - enables_before, tone));
+      enables_before = bank_enables;
+      load(tone, 1'(lane), result);
+      if (bank_enables - enables_before != 4)
+        fail($sformatf("%0d bank enables for a load of tone %0d and 16 staging reads, expected 4",
+                       bank_enables - enables_before, tone));
+      if (result !== latest(lane % 2, tone))
+        fail($sformatf("tone %0d matrix %0d loaded %h after its commit, expected %h", tone, lane % 2, result,
+                       latest(lane % 2, tone)));
+    end
+
     // staging per lane
     stage(5, 1, random_matrix(8000, 0));
     stage(6, 0, random_matrix(8000, 1));
@@ -1802,18 +1949,19 @@ module vpe_top_tb;
     commit(201, 0);
     wait_vectors_done();
 
-    // Updates of tones 40 to 43, and then 44 to 47, are held after their start by a full-rate stream, which
-    // takes every slot of the arrays. A load of tone 40 must wait for its update and return the new matrix,
-    // and a commit to tone 47 must wait and then replace the update's result.
+    // Updates of tones 40 to 43, 44 to 47 and 48 to 51 are held after their start by a full-rate stream,
+    // which takes every slot of the arrays. A load of tone 40 must wait for its update and return the new
+    // matrix, and commits to tones 47 and 51 must wait and then replace the update's result. The register
+    // port is reset while the commit to tone 51 waits.
     write_setup(1, random_codes());
     write_control(1);
-    for (int trial = 0; trial < 2; trial++) begin
+    for (int trial = 0; trial < 3; trial++) begin
       held_tone = 40 + 4 * trial;
       flag_none();
       for (int k = 0; k < 4; k++)
         tone_flag[held_tone + k] = 1;
       make_report(16000, 0, 2);
-      if (trial == 1)
+      if (trial > 0)
         stage(held_tone + 3, 1, random_matrix(700, 0));
       first_sample = samples_accepted;
       target = reports_completed + 1;
@@ -1831,11 +1979,55 @@ module vpe_top_tb;
         if (result !== latest(1, held_tone))
           fail($sformatf("tone %0d matrix 1 loaded %h while its update was held, expected the updated %h", held_tone,
                          result, latest(1, held_tone)));
-      end else begin
+      end else if (trial == 1) begin
         commit(held_tone + 3, 1);
+      end else begin
+        commit_across_register_reset(held_tone + 3, 1);
       end
       wait_vectors_done();
     end
+    load(51, 1, result);
+    if (result !== latest(1, 51))
+      fail($sformatf("tone 51 matrix 1 is %h after a commit cut off by a register reset, expected the committed %h",
+                     result, latest(1, 51)));
+
+    // Two reports correct tone 32 of matrix 0 while a full-rate stream holds the first update after its
+    // start, so the second waits in lane 0 behind it. A load of that tone then waits for the first update,
+    // and the second must not start while the load is pending, so the load returns the matrix between them.
+    write_control(0);
+    flag_none();
+    tone_flag[32] = 1;
+    write_setup(0, random_codes());
+    make_report(16000, 0, 2);
+    target = reports_completed + 1;
+    push_report();
+    wait_reports_started(target);
+    write_setup(0, random_codes());
+    make_report(16000, 0, 2);
+    push_report();
+    wait_reports_completed(target);
+    index_between = report_version[0][32];
+    wait_reports_completed(target + 1);
+    if (index_between < 0 || report_version[0][32] < 0)
+      fail("an update of tone 32 is singular, so the load between two updates is not tested");
+    for (int symbol = 0; symbol < 6; symbol++)
+      push_symbol(1, 0, 512);
+    core_cycles(200);
+    write_control(1);
+    for (int poll = 0; poll < 100; poll++) begin
+      read_register(ADDR_STATUS, data);
+      if (data[4] === 1'b0)
+        break;
+    end
+    core_cycles(20);
+    if (data[4] !== 1'b0 || items[1].size() < 300)
+      fail($sformatf("STATUS %h with %0d vectors of the stream left, so the load does not meet both updates", data,
+                     items[1].size()));
+    load(32, 0, result);
+    if (index_between >= 0 && result !== history[0][32][index_between])
+      fail($sformatf("tone 32 matrix 0 loaded %h while a second update waited, expected %h after the first alone",
+                     result, history[0][32][index_between]));
+    wait_vectors_done();
 
     // commits and a load during a drain
     write_setup(1, random_codes());
@@ -1843,14 +2035,15 @@ module vpe_top_tb;
     stage(3, 1, committed);
     flag_all();
     make_report(16000, 0, 2);
+    target = reports_completed + 1;
     push_report();
-    wait_reports_completed(1);
-    complete = report_complete_edge[0];
+    wait_reports_completed(target);
+    complete = report_complete_edge[target - 1];
     // A commit reaches the lane about 130 cycles after its select is issued, when lane 3 is about 11 tones on.
     for (int trial = 0; trial < 6; trial++) begin
-      front = int'((cycle - complete - 40) / 12);
+      front = (cycle - complete < 40) ? 0 : int'((cycle - complete - 40) / 12);
       tone = 4 * (front + 9 + trial) + 3;
-      if (tone > 511 || front < 0)
+      if (tone > 511)
         break;
       if (report_version[1][tone] < 0)
         continue;
@@ -1865,14 +2058,17 @@ module vpe_top_tb;
       select_tone(tone, 1);
       write_register(ADDR_COEF_COMMAND, 32'd2);
     end
-    front = int'((cycle - complete - 40) / 12);
+    front = (cycle - complete < 40) ? 0 : int'((cycle - complete - 40) / 12);
     tone = 4 * (front + 2) + 2;
     if (tone <= 511) begin
+      index_update = report_version[1][tone];
       load(tone, 1, result);
-      if (result !== history[1][tone][0] && result !== latest(1, tone))
+      if (result !== latest(1, tone) && (index_update < 1 || result !== history[1][tone][index_update - 1]))
         fail($sformatf("tone %0d matrix 1 loaded %h, neither before nor after its update", tone, result));
     end
     wait_updates();
+    if (contest_tone.size() == 0)
+      fail("no commit was sent while the report drained, so commits meeting updates are not tested");
     foreach (contest_tone[i]) begin
       tone = contest_tone[i];
       select_tone(tone, 1);
@@ -1896,6 +2092,8 @@ module vpe_top_tb;
   // so that it is taken no earlier than the allowance for the tracking controller plus the update bound.
   // Its lane reads the bank at least two cycles after that, so the vector must show the new matrix.
   task automatic test_reports();
+    matrix_t value;
+    int completed;
     longint accepted_before;
     logic [31:0] count_first;
     logic [31:0] count_second;
@@ -1994,6 +2192,45 @@ module vpe_top_tb;
     wait_reports_completed(6);
     final_check();
     expect_register(ADDR_STATUS, 32'h10, 32'h00, "STATUS report_pending after the reports drained");
+
+    // Coefficients at their limits, u close to 2 on every line and probe codes of -1 take the update to its
+    // clamps. Tone 60 holds -2 everywhere, so w saturates low, d high and z reaches 2^17. Tone 61 holds the
+    // largest positive value, so w saturates high and d low. In tone 62, row 1 saturates w high and row 2
+    // nearly cancels it, which leaves d close to 0.5 and clamps the scale of both rows.
+    value = '0;
+    for (int k = 0; k < 16; k++)
+      value[32 * k +: 16] = 16'h8000;
+    stage(60, 0, value);
+    commit(60, 0);
+    for (int k = 0; k < 16; k++)
+      value[32 * k +: 16] = 16'h7fff;
+    stage(61, 0, value);
+    commit(61, 0);
+    value = '0;
+    for (int k = 0; k < 4; k++)
+      value[32 * (4 + k) +: 16] = 16'h7fff;
+    value[32 * 8 +: 16] = 16'h8800;
+    value[32 * 9 +: 16] = 16'h8800;
+    stage(62, 0, value);
+    commit(62, 0);
+    write_step(16'hffff);
+    write_setup(0, 8'hff);
+    flag_none();
+    make_report(16000, 0, 2);
+    for (int t = 60; t < 63; t++) begin
+      for (int k = 0; k < 4; k++)
+        report_samples[4 * t + k] = {1'b1, 6'd0, 16'd0, 16'h7fff};
+    end
+    completed = reports_completed;
+    push_report();
+    wait_reports_completed(completed + 1);
+    wait_updates();
+    for (int t = 60; t < 63; t++) begin
+      load(t, 0, value);
+      if (value !== latest(0, t))
+        fail($sformatf("tone %0d matrix 0 is %h after an update at the clamps, expected %h", t, value, latest(0, t)));
+    end
+    final_check();
   endtask
 
   // memory test
