@@ -96,7 +96,7 @@ The plan was reviewed against the requirements before design work began, and aga
      - After a register reset a new access could take the acknowledge of an access the reset had cut short.
      - medium
      - The register port issues nothing until it has seen the core side idle for two cycles.
-     - ``test=reg_reset``, with an access in the first cycle after the reset.
+     - ``test=reg_reset``, with an access in the first cycle after the reset, and ``test=coef``, where a register reset cuts off the handshake of a commit that an update holds back and a coefficient read follows in the first cycle after it.
    * - S5
      - Coefficient accesses during a memory test reached banks owned by the test collar.
      - medium

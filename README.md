@@ -35,14 +35,15 @@ Each figure names its run (runs/runs.rst) and the commit of that run.
 | idle and showtime power | 15% and 35% of full load | 1.1% and 5.1% of 183 mW | own check on placed databases (scan stage of L4 and T2) |
 | SRAMs enabled in idle | none | 0 of 18 | own check, idle run |
 | IR drop at 1.25x full load | 3% per rail | VDD 4.56%, VSS 4.65% | own check on placed databases, grid before 43b031d |
-| mutants | 26 of 30, 14 of 20 | passed at both levels, 4 survivors each | signoff `mutants`, CI at b9b3a9f |
+| mutants | 26 of 30, 14 of 20 | passed at both levels, 3 survivors at the top and 2 at the lane | signoff `mutants` on the bench of ac5d1b2 |
+| coverage | 90% of lines and branches | passed at both levels | signoff `coverage` on the bench of ac5d1b2 |
 | four-state simulation | no control output unknown after reset | passes | `make xcheck`, CI at b9b3a9f |
 
-Not measured yet: detailed routing, parasitics from the routed layout, sign-off timing in every mode and corner, DRC, LVS, the whole `signoff run` at either level, flat timing and skew across the hierarchy on final netlists, coverage.
+Not measured yet: parasitics from the routed layout, sign-off timing in every mode and corner, DRC, LVS, the whole `signoff run` at either level, flat timing and skew across the hierarchy on final netlists.
 
 ## Open and closed
 
-Closed: specification, interface and review documents; reference model and slot cycle model; the whole RTL at full size; the self-checking top-level bench (ten runs); constraints for both levels and all three modes; the flow through global route for the lane and through scan for the top; one reset pipeline for each lane; the project's own checks (floorplan figures, SLVT share, chains, clock gating, lane gates, flat timing and skew, power ratios, SRAM idle, IR drop, scan shift simulation, four-state simulation), each seen to fail on a bad input.
+Closed: specification, interface and review documents; coverage of 90% at both levels in CI; the review finding S4 case in the bench (a coefficient commit held by an update across a register reset); reference model and slot cycle model; the whole RTL at full size; the self-checking top-level bench (ten runs); constraints for both levels and all three modes; the flow through global route for the lane and through scan for the top; one reset pipeline for each lane; the project's own checks (floorplan figures, SLVT share, chains, clock gating, lane gates, flat timing and skew, power ratios, SRAM idle, IR drop, scan shift simulation, four-state simulation), each seen to fail on a bad input.
 
 Open:
 - Top timing. The update bus leaves the tracking controller in the west region and reaches lane 3 some 600 um east through about 340 ps of selection logic and six repeaters (run T2, top_placement.rst). It needs a register stage in the south channel next to the far lanes, and registering the lanes' ready costs one cycle of the update interval unless the lane raises it one cycle earlier.
@@ -53,8 +54,8 @@ Open:
 - IR drop is 4.6% against 3%, on placed databases with the grid before the paired M8 and M9 straps of 43b031d, which have not been measured yet.
 - The coefficient banks' clocks overshoot the register mean by up to 130 ps after the tree's balance (L4), which costs hold buffers at the bank inputs.
 - C = 2 is specified and modelled but not built.
-- The top-level bench does not yet cover a coefficient commit held back by an update during a register reset (review finding S4), and the mutant survivors (two in the update engine and two in arithmetic at the lane, two in lane control and two in the update engine at the top) have no answering tests yet.
-- Coverage is not measured in CI, and the RTL is not frozen.
+- Mutant survivors without an answering test: at the lane, a reciprocal deviation bit and the pass-3 grant in the update engine; at the top, the load capture of lane control and the pass-3 grant and scale hold of the update engine.
+- The RTL is not frozen, since the top's update bus needs a register stage.
 - The scan shift simulation cannot see two flops swapped within one chain, since the stitcher records no chain order.
 
 ## Layout of the repository
