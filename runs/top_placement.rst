@@ -97,3 +97,23 @@ With 870 ps of insertion, 5% of derate on each side of a path that crosses into 
 45 ps. The next attempt should clock the top's gates from a shallow trunk next to the root, so that the
 top's registers land near the lanes' 640 ps without delay at the lane gates, and look at how the
 error-buffer SRAMs' clock pins join the tree, since the hold misses sit behind them.
+
+IR drop on the T2 grid
+----------------------
+
+The project's IR check (``make ir-drop``) fed the top from bumps at 50 um for each rail, 64 VDD and 60
+VSS, with each lane drawing its power at its own pins, the lanes' own drop from their grids (run L4
+after the tree) added, and the SRAMs at the specification's figures, at 1.25 times full load. The first
+measurement, on the grid with single 1.6 um M8 and M9 straps, gave VDD 4.56% and VSS 4.65%. Pairing
+the straps (two 2 um straps for each bump, run T2 at 43b031d) changed almost nothing:
+
+::
+
+   VSS u_lane2: top grid 30.09 mV at its pins, own grid 2.52 mV, together 32.61 mV
+   VSS top grid alone 4.30% (share 2.25%), worst lane grid 0.36% (share 0.75%)
+   CHECK ir-drop FAIL VDD 4.64% (32.50 mV, u_lane1), VSS 4.66% (32.61 mV, u_lane2) at 1.25 times full load (3% per rail)
+
+The drop therefore does not sit in M8 and M9. It lies between the M8 straps and the lanes' M6 pins, in
+the 0.544 um M7 straps and the spread via arrays from M6 to M8, which carry each lane's 55 mW or so. The
+next grid should widen M7 over the lanes and join M7 to M8 with full via arrays. The check lumps each
+lane's current at its pins, which puts the whole lane's current through the nearest straps.

@@ -34,7 +34,7 @@ Each figure names its run (runs/runs.rst) and the commit of that run.
 | clock skew within the lane | 100 ps across the hierarchy | registers 400 to 500 ps at SS, banks 500 to 575 ps | L4 after the tree, estimated parasitics |
 | idle and showtime power | 15% and 35% of full load | 1.1% and 5.1% of 183 mW | own check on placed databases (scan stage of L4 and T2) |
 | SRAMs enabled in idle | none | 0 of 18 | own check, idle run |
-| IR drop at 1.25x full load | 3% per rail | VDD 4.56%, VSS 4.65% | own check on placed databases, grid before 43b031d |
+| IR drop at 1.25x full load | 3% per rail | VDD 4.64%, VSS 4.66% (top grid alone 4.30%) | own check on T2 after scan with L4 after the tree, 43b031d |
 | mutants | 26 of 30, 14 of 20 | passed at both levels, 3 survivors at the top and 2 at the lane | signoff `mutants` on the bench of ac5d1b2 |
 | coverage | 90% of lines and branches | passed at both levels | signoff `coverage` on the bench of ac5d1b2 |
 | four-state simulation | no control output unknown after reset | passes | `make xcheck`, CI at b9b3a9f |
@@ -51,7 +51,7 @@ Open:
 - Lane size. 93,368 cells against the 27,000 estimate, with `MAC_CELLS` = 4. The five complex 18x18 multipliers and the reciprocal take about 55,000 cells. `vpe_lane:size` is pending.
 - Lane utilization after the tree is 58.2% against 54%, mostly hold buffers (5,925) and repair.
 - The top's own flops are 88.7% behind clock gates against 92%.
-- IR drop is 4.6% against 3%, on placed databases with the grid before the paired M8 and M9 straps of 43b031d, which have not been measured yet.
+- IR drop is 4.66% against 3%. Pairing the M8 and M9 straps changed almost nothing (4.65% before), so the drop lies in the M7 straps and the vias from the lanes' M6 pins up to M8 (top_placement.rst).
 - The coefficient banks' clocks overshoot the register mean by up to 130 ps after the tree's balance (L4), which costs hold buffers at the bank inputs.
 - C = 2 is specified and modelled but not built.
 - Mutant survivors without an answering test: at the lane, a reciprocal deviation bit and the pass-3 grant in the update engine; at the top, the load capture of lane control and the pass-3 grant and scale hold of the update engine.
