@@ -129,3 +129,34 @@ Detailed routing started from this database with setup within 3% of the period.
 .. image:: vpe_lane_grt.png
    :width: 500
    :alt: vpe_lane after global route, the four banks in the north row and every port on the south edge
+
+Detailed route
+--------------
+
+Detailed routing ran on 10 threads from the global-route database. Its first start stopped at once,
+since the router no longer takes its layers as options (DRT-0509), and the script now leaves them to
+``set_routing_layers``. The second start gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Elapsed (min)
+     - Violations at its end
+   * - pin access
+     - 11
+     -
+   * - 0
+     - 34
+     - 23,430
+   * - 1
+     - 41
+     - 3,814
+   * - 2
+     - more than 15, not finished
+     - 3,026 at 60%
+
+The router's memory peaked at 31 GB. The run was stopped in its third iteration when the session ended,
+so no routed database, extraction, fill or GDS of the lane exists yet, and the top's views still come
+from the lane after its tree. At this pace the lane needs about two and a half hours to GDS from global
+route on 10 threads.
