@@ -101,3 +101,23 @@ gives them.
      - not run
      - 142,754 um2 with lanes and macros (86%)
      - top_placement.rst
+   * - L4
+     - 5a33ada
+     - detailed route, stopped in iteration 2
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - 3,026 router markers at 60% of iteration 2
+     - 18,736 um2 with macros (58%)
+     - lane_layout.rst
+   * - T2
+     - 3671885
+     - clock tree trial, stopped in hold repair
+     - -396.5
+     - -28.4
+     - -172.3 (7,526 hold buffers, out of buffers)
+     - not run
+     - not run
+     - not measured
+     - top_placement.rst

@@ -6,11 +6,11 @@ Clinker-VPE is a G.fast vectoring engine for one quarter of the band: 4 lines by
 
 <img src="runs/vpe_lane_grt.png" width="300" alt="vpe_lane after global route (run L4), banks in the north row, ports on the south edge">
 
-The design is not signed off. The lane has its clock tree and global route and is being routed in detail (run L4). The top is placed against lane views written after the lane's clock tree (run T2), and its update bus to the far lanes misses timing by design, so the top needs an RTL change before its layout can close. The RTL is not frozen.
+The design is not signed off. The lane has its clock tree and global route, and its detailed route reached a third iteration with 3,026 router markers before it was stopped (run L4). The top is placed against lane views written after the lane's clock tree (run T2), and its update bus to the far lanes misses timing by design, so the top needs an RTL change before its layout can close. The RTL is not frozen.
 
 ## Targets and results
 
-Each figure names its run (runs/runs.rst) and the commit of that run.
+Each figure names its run (runs/runs.rst) and the commit of that run. The README is current at the commit that last changed it.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
