@@ -54,7 +54,9 @@ Open:
 - IR drop is 4.66% against 3%. Pairing the M8 and M9 straps changed almost nothing (4.65% before), so the drop lies in the M7 straps and the vias from the lanes' M6 pins up to M8 (top_placement.rst).
 - The coefficient banks' clocks overshoot the register mean by up to 130 ps after the tree's balance (L4), which costs hold buffers at the bank inputs.
 - C = 2 is specified and modelled but not built.
-- Mutant survivors without an answering test: at the lane, a reciprocal deviation bit and the pass-3 grant in the update engine; at the top, the load capture of lane control and the pass-3 grant and scale hold of the update engine.
+- Mutant survivors without an answering test, with the analysis so far. At the lane, a reciprocal deviation bit only adds 16 to the Newton sum, and over all 32,768 mantissas the low 17 bits never reach a carry into the kept bits. The pass-3 grant stuck at 1 (both levels) only enables a fixed 4-cycle pipe whose result is read when pass 3 returns. At the top, the load capture in lane 2's busy falls inside the window in which the top already holds the lane's gate open. The scale hold of the update engine delays a pass-3 row by one cycle, which shows at the ports only in orders that the interface leaves free. None of these is proved by a tool, so all stay listed.
+- The S4 checks and the read-back after updates at the clamps have not yet been seen to fail on a bad input.
+- The register block's state default is unreachable but stays uncovered, since a text exclusion would also cover a reachable default in the same module. Top coverage is 99.9% of lines and 99.8% of branches, the lane's 100%.
 - The RTL is not frozen, since the top's update bus needs a register stage.
 - The scan shift simulation cannot see two flops swapped within one chain, since the stitcher records no chain order.
 
