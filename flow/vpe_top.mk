@@ -18,8 +18,11 @@ export PDN_PIN_LAYER := M9
 # placement
 export PLACE_DENSITY := 0.60
 # The placer's own timing repair is not kept in the netlist here: once kept at an overflow of 0.19,
-# the placement diverged, its wire length rising fiftyfold.
-export PLACE_FLAGS := -keep_resize_below_overflow 0
+# the placement diverged, its wire length rising fiftyfold. The density penalty grows by at most 3%
+# an iteration instead of the placer's 5%. At 5% the placement diverged after its routability step,
+# at an overflow of 0.15, with the cells inflated in the channels (GPL-0305), whether or not the nets
+# were weighted for timing again at 0.20.
+export PLACE_FLAGS := -keep_resize_below_overflow 0 -max_phi_coef 1.03
 
 # scan
 export SCAN_DOMAIN_CHAINS := clk_core 15 clk_reg 1
