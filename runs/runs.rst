@@ -557,3 +557,33 @@ on the flow of e0bdf4b.
      - not run
      - not measured
      - top_layout.rst
+   * - T18
+     - 812f37e
+     - global placement
+     - not measured (diverged as T17, stopped)
+     - not measured
+     - not run
+     - not run
+     - not run
+     - not measured
+     - top_layout.rst
+   * - T19
+     - 812f37e, one timing reweight
+     - global placement
+     - not measured (diverged as T17, stopped)
+     - not measured
+     - not run
+     - not run
+     - not run
+     - not measured
+     - top_layout.rst
+   * - T20
+     - 70cd6b5
+     - global placement, scan with repair
+     - -67.5 (after scan and repair)
+     - -0.138
+     - not measured
+     - not run
+     - not run
+     - 143,821 um2 with lanes and macros (87%)
+     - top_layout.rst

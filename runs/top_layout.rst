@@ -871,3 +871,57 @@ penalty grew without bound until the placer stopped:
 T14 and T15 had placed the same floorplan with the same settings; the cause of this divergence was not
 traced, and no setting was changed for a retry in this session. The new tree stage therefore has only
 the probe on T14's scan database above as its measured result.
+
+Runs T18 to T20
+---------------
+
+Run T18 placed the top again from synthesis at commit 812f37e, on 4 threads, with the lane views from
+L9's tree (L9 repeats L7 and L8). Its global placement repeated T17's divergence: the routability step
+ended without reaching its target and went back to its snapshot, and 40 iterations later, at an
+overflow of 0.15, the wirelength began to rise by 9% to 37% every ten iterations while the density
+penalty kept growing:
+
+::
+
+   [INFO GPL-0089] Routability finished. Reverting to minimal observed routing congestion, could not reach target.
+        1740 |   0.1483 |  4.372469e+05 |   +8.74% |  1.84e-05 |
+        1750 |   0.2469 |  5.263361e+05 |  +20.38% |  2.70e-05 |
+        1760 |   0.2765 |  7.114046e+05 |  +35.16% |  3.91e-05 |
+        2030 |   0.6688 |  1.362844e+07 |  +17.68% |  4.55e-01 |
+
+The second timing-driven reweighting of the nets had come just before, at an overflow of 0.195. Run
+T19 weighted the nets only once, at 0.64 (``-timing_driven_net_reweight_overflow 64``). Its
+wirelength matched T18's to the last digit up to iteration 1710 and then diverged in the same way, so
+the reweighting was not the cause, and the setting was dropped again. Both runs were stopped before
+the placer gave up.
+
+Two probes placed T19's power grid database outside the flow, on 2 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - Setting
+     - Global placement
+     - Setup at placement, before repair
+   * - E1
+     - density penalty growth at most 3% an iteration (``-max_phi_coef 1.03``, the placer's default 1.05)
+     - converged, 3.53e5 um, area +12.47% after the routability step
+     - -594.6 ps, TNS -122.9 ns
+   * - E2
+     - no routability step
+     - converged in 400 iterations, 3.98e5 um
+     - -589.0 ps, TNS -100.0 ns
+
+In both, the worst path runs from the egress's read pointer along the south edge into the slices of
+lines 0 and 3 behind ten BUFx16f buffers. Earlier runs recorded the top's setup only after scan and
+repair, so the figure before repair has no older value to compare with. E2 drops the routability
+step, which had kept the south channel's inflation in T14, so the flow keeps the step and takes E1's
+slower penalty growth for the top (``PLACE_FLAGS`` in flow/vpe_top.mk). The lane's setting is
+unchanged.
+
+Run T20 (commit 70cd6b5, 3 threads) placed without divergence, at
+the same area and wirelength as E1. After scan and repair, setup was -67.5 ps (TNS -138 ps), against
+-32.7 ps in T14, with 38 pins over the 320 ps slew limit, most of them in the ingress (worst 640.7 ps
+at a top-level cell).
+
