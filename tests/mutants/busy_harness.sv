@@ -1,12 +1,12 @@
 // The register block, the memory test and the four lanes' coefficient ports as the top wires them, with
-// the top's pending flags and its registered acknowledges and ready bits. A load's capture cycle must fall
-// while its lane's pending flag is set and stays set into the next cycle, so the gate request covers the
-// cycle without the lane's busy. In that next cycle a draining memory test must also see the update bus
-// taken, so its quiet condition is false with or without the lane's busy. All resets act at the same edge,
-// which the top's reset pipeline does not.
+// the top's pending flags and registered returns, and the top's reset pipeline. A load's capture makes
+// the lane's busy drop in the next cycle once it is left out of busy. In that cycle the lane must still
+// need its clock without busy, a draining memory test must see the update bus taken, and the memory test
+// must not be in its wait for the lanes after the identity write. The reset root is free apart from
+// holding each reset for at least two edges, which busy_reset_order proves of the synchronizer.
 module busy_harness (
   input clk,
-  input rst_free,
+  input root_free,
   input xreq,
   input xwrite,
   input [15:0] xaddr,
@@ -31,12 +31,36 @@ module busy_harness (
   input [511:0] bank_rdata
 );
 
-  // reset at the first edge, free afterwards
-  reg started = 1'b0;
+  // reset root, low at the first two edges
+  reg [1:0] started = 2'd0;
   always @(posedge clk)
-    started <= 1'b1;
+    if (started != 2'd2)
+      started <= started + 2'd1;
 
-  wire rst_n = rst_free & started;
+  wire rst_n = root_free & (started == 2'd2);
+  reg [1:0] root_before = 2'd0;
+  always @(posedge clk)
+    root_before <= {root_before[0], rst_n};
+
+  always @(*)
+    if (root_before == 2'b10)
+      assume (!rst_n);
+
+  // lane reset stages, one in the top and one at the lane's pin
+  wire [3:0] lane_rst_n;
+  reg [3:0] lane_pin_rst_n;
+
+  for (genvar k = 0; k < 4; k++) begin : stage
+    vpe_lane_reset reset (
+      .clk_core(clk),
+      .core_rst_n(rst_n),
+      .lane_rst_n(lane_rst_n[k]),
+      .lane_rst_next_n()
+    );
+  end
+
+  always @(posedge clk)
+    lane_pin_rst_n <= lane_rst_n;
 
   // register block and memory test
   wire bus_request;
@@ -130,7 +154,7 @@ module busy_harness (
   for (genvar k = 0; k < 4; k++) begin : lane
     vpe_lane_control control (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(lane_pin_rst_n[k]),
       .cfg_valid(cfg_valid[k]),
       .cfg_op(cfg_op),
       .cfg_addr(cfg_addr),
@@ -175,21 +199,78 @@ module busy_harness (
       cfg_ready_q <= cfg_ready;
     end
 
-  // capture cycle and the cycle after it
+  // cycle after a capture outside the lane's reset
+  // The need is the clock and reset unit's lane_need without busy and without the ingress and tracking
+  // work, which could only add to it.
+  reg [3:0] armed = 4'd0;
   reg [3:0] captured = 4'd0;
-  always @(posedge clk)
-    captured <= rst_n ? load_capture : 4'd0;
+  always @(posedge clk) begin
+    armed <= armed | ~lane_pin_rst_n;
+    captured <= armed & lane_pin_rst_n & load_capture;
+  end
+
+  wire bist_active = lane_bist_mode | bist_busy;
+  wire [3:0] need = cfg_valid | pending | {4{bist_active | ~rst_n}} | ~lane_rst_n;
 
   for (genvar k = 0; k < 4; k++) begin : check
     always @(posedge clk)
-      if (rst_n && load_capture[k])
-        assert (pending[k] && !cfg_ack[k]);
-
-    always @(posedge clk)
-      if (rst_n && captured[k]) begin
-        assert (pending[k]);
+      if (captured[k]) begin
+        assert (need[k]);
         assert (!(mbist.state == 3'd1 && cfg_idle));
+        assert (mbist.state != 3'd4);
       end
+  end
+
+  // memory test against the register block
+  always @(posedge clk)
+    if (started == 2'd2) begin
+      assert (mbist.state == 3'd0 || bist_busy);
+      assert (!bist_start || regs.state == 3'd4);
+      assert (!bus_request || (mbist.state == 3'd0 && !bist_start && !bist_busy));
+    end
+
+endmodule
+
+// The reset root that vpe_clkrst gives from any rst_core_n, sampled at the core edges, never rises again
+// after a single low cycle.
+module busy_reset_order (
+  input clk_core,
+  input rst_core_n,
+  input clk_reg,
+  input rst_reg_n
+);
+
+  wire core_rst_n;
+
+  vpe_clkrst clkrst (
+    .clk_core(clk_core),
+    .rst_core_n(rst_core_n),
+    .clk_reg(clk_reg),
+    .rst_reg_n(rst_reg_n),
+    .test_mode(1'b0),
+    .scan_en(1'b0),
+    .core_rst_n(core_rst_n),
+    .reg_rst_n(),
+    .lane_rst_n(),
+    .lane_busy(4'd0),
+    .lane_work(4'd0),
+    .lane_work_next(4'd0),
+    .bist_active(1'b0),
+    .bist_start(1'b0),
+    .lane_clk()
+  );
+
+  // judged from the first edge that sees rst_core_n low, since the flops start unknown
+  reg asserted = 1'b0;
+  reg [1:0] root_before = 2'd0;
+  always @(posedge clk_core) begin
+    if (!rst_core_n)
+      asserted <= 1'b1;
+    if (asserted) begin
+      root_before <= {root_before[0], core_rst_n};
+      if (root_before == 2'b10)
+        assert (!core_rst_n);
+    end
   end
 
 endmodule

@@ -3,8 +3,8 @@
 
     check_mutant.py recip PATCH   reciprocal, original against PATCH, over all mantissas
     check_mutant.py side [PATCH]  the pass 3 side pipeline of the update engine may load in any extra cycle
-    check_mutant.py busy [PATCH]  a lane's load capture lies inside the top's pending window, away from the
-                                  memory test's reads of busy
+    check_mutant.py busy [PATCH]  a lane's load capture lies inside the lane's clock need without busy, away
+                                  from the memory test's reads of busy, under the top's reset pipeline
     check_mutant.py idle [PATCH]  an idle lane whose gate request is low keeps every register and its banks disabled
 
 A PATCH is a unified diff against rtl/ with one line of description and a blank line before it. For side,
@@ -142,18 +142,37 @@ def check_side(patch, out, jobs, timeout):
     prove(out, "side")
 
 
-# load capture inside the pending window and away from the memory test's reads of busy
+# load capture inside the lane's clock need and away from the memory test's reads of busy
+# The reset order is proved first, in both clock domains with the synchronizers' asynchronous resets,
+# and the main proof takes it as an assumption on its free reset root.
 def check_busy(patch, out, jobs, timeout):
     rtl = copy_rtl(out, patch)
     shutil.copy(HERE / "busy_harness.sv", out / "busy_harness.sv")
+    (out / "boxes.v").write_text("module DFFLQNx1_ASAP7_75t_R (input CLK, input D, output QN);\nendmodule\n"
+                                 "module ICGx2_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);\nendmodule\n")
+    files = " ".join(str(rtl / name) for name in ["vpe_pkg.sv", "vpe_sync.sv", "vpe_lane_reset.sv",
+                                                 "vpe_clock_gate.sv", "vpe_clkrst.sv"])
+    # the gate request assertion is left out, since its lane inputs are tied off here
+    (out / "busy_reset.sby").write_text(
+        f"[options]\nmode prove\nmulticlock on\ntimeout {timeout}\n\n"
+        "[engines]\nabc pdr\n\n"
+        "[script]\nread_verilog -lib boxes.v\n"
+        f"{SLANG} --top busy_reset_order -I{rtl} {files} busy_harness.sv\n"
+        "chformal -remove a:src=*vpe_clkrst.sv*\n"
+        "cutpoint -blackbox\n"
+        "prep -top busy_reset_order\n\n"
+        "[files]\nboxes.v\nbusy_harness.sv\n")
+    log = prove(out, "busy_reset", timeout + 60, strict=False)
+    if "DONE (PASS, rc=0)" not in log:
+        sys.exit(f"FAILED: the reset order is not proved, see {out / 'busy_reset'}")
     files = " ".join(str(rtl / name) for name in ["vpe_pkg.sv", "vpe_sync.sv", "vpe_regs.sv", "vpe_mbist.sv",
-                                                 "vpe_lane_control.sv"])
+                                                 "vpe_lane_control.sv", "vpe_lane_reset.sv"])
     (out / "busy.sby").write_text(
-        "[options]\nmode prove\n\n"
+        f"[options]\nmode prove\ntimeout {timeout}\n\n"
         "[engines]\nabc pdr\n\n"
         f"[script]\n{SLANG} --top busy_harness -I{rtl} {files} busy_harness.sv\nprep -top busy_harness\n\n"
         "[files]\nbusy_harness.sv\n")
-    prove(out, "busy")
+    prove(out, "busy", timeout + 60)
 
 
 # idle lane
@@ -268,7 +287,7 @@ def main():
     parser.add_argument("patch", nargs="?", type=Path)
     parser.add_argument("--out", type=Path, default=ROOT / "build" / "mutants")
     parser.add_argument("-j", "--jobs", type=int, default=4, help="threads for the Verilator build")
-    parser.add_argument("--timeout", type=int, default=1800, help="seconds for the PDR run of idle")
+    parser.add_argument("--timeout", type=int, default=1800, help="seconds for each PDR run of busy and idle")
     arguments = parser.parse_args()
     if arguments.check == "recip" and arguments.patch is None:
         parser.error("recip needs a patch")

@@ -88,7 +88,7 @@ Open:
 - Survivors and the on-demand checks. The survivors below change no port in a way that the bench may judge. Where a tool settles the reason, `tests/mutants/check_mutant.py` holds the check, run on demand and not in CI, and each check is seen to fail on the deliberately bad change kept beside it. All of them were run again on c9933e3, where side and idle first had to allow for the lane's reset register, which starts unknown and releases the lane one edge after its pin.
   - Lane, the negation bit of Booth digit 2 of the reciprocal's deviation stuck at 1. It adds 16 to the Newton sum whenever deviation bit 5 is set, which never carries into the kept bits. `check_mutant.py recip tests/mutants/recip_deviation_bit5.patch` runs the original and the mutated reciprocal over all 32,768 mantissas and finds the same inverse and quotient for each (31 s). The last digit's sign stuck at 1 (`recip_deviation_sign.patch`) changes 20 inverses and fails.
   - Top, lane 0's pass-3 issue flag stuck at 1, and lane, context 2's pass-3 term taken without its grant. Both only load the side pipeline of the scale carry correction in more cycles. `check_mutant.py side` proves by k-induction (depth 10, multipliers and reciprocal cut free) that a copy of that pipeline, loaded at every pass-3 issue and in any other cycles, gives the same correction at every pass-3 result after the first reset edge (347 s). A third stage that loads one cycle early (`side_stage_early.patch`) is not proved.
-  - Top, the load capture left out of lane 2's busy. The lane's busy then drops for one cycle, two cycles after a load's bank read. `check_mutant.py busy` runs PDR on the register block, the memory test and the four lanes' coefficient ports, wired with the top's pending flags and registered returns. It proves that this cycle lies in the lane's pending window, which holds the lane's gate request, and that a memory test draining in that cycle sees the update bus taken, so its quiet condition is false either way (3 s). A load acknowledged at its bank read (`busy_early_ack.patch`) fails at step 776. Two parts rest on the RTL and are not checked by a tool: the memory test's wait for the lanes after the identity write, which no coefficient operation can meet because the register block holds every operation while a test is busy, and the resets, which the harness applies at one edge. The lane's busy reaches no port of the top, so no check of the bench can tell this mutant.
+  - Top, the load capture left out of lane 2's busy. The lane's busy then drops for one cycle, two cycles after a load's bank read. `check_mutant.py busy` holds two PDR proofs. The first runs `vpe_clkrst` in both clock domains with the synchronizers' asynchronous resets and proves that the core reset root, once low, stays low for at least two core edges, whatever `rst_core_n` does. The second takes that as the only limit on a free reset root and wires the register block, the memory test and the four lanes' coefficient ports with the top's pending flags, registered returns and lane reset pipeline (`vpe_lane_reset` and the lane's pin register), with the register domain's requests free in every cycle, so that a reset of either domain alone is included. It proves that in the cycle where the mutant drops busy the lane still needs its clock (its coefficient request or pending flag, the memory test, or a reset), that a draining memory test sees the update bus taken, and that the memory test is not waiting for the lanes after its identity write, together with three relations between the memory test and the register block. The pending flag alone does not cover that cycle once resets are pipelined: a core reset clears the top's pending flag two edges before the lane's reset reaches it, and the lane's reset then holds the need. On the RTL of this commit both proofs pass (257 s). A load acknowledged at its bank read (`busy_early_ack.patch`) fails at step 263, a core reset root taken from the pin (`busy_reset_bypass.patch`) fails the reset order at step 9, and a coefficient access that no longer waits for a memory test (`busy_restore_hold.patch`) fails at step 500 on the relation that the memory test is idle while the register block requests the bus. Left unchecked: the property that the memory test is not in its wait for the lanes has not failed on its own, since a counterexample would need the whole march (about 20,500 cycles); the lane's need is restated in the harness from `vpe_clkrst`, not taken from it; the lanes see every core edge, which rests on the gate request assertion that the bench checks; the lanes' memory test hold is taken one edge earlier than the collar's register gives it, and the busy that the memory test reads is free; a power-up reset shorter than one cycle starts the judging later; scan is tied off. The lane's busy reaches no port of the top, so no check of the bench can tell this mutant.
   - The idle check that preceded the gate test (`check_mutant.py idle`) compares every flip-flop of the lane with its next value in cycles whose gate request would be low, with the Booth rows and carry-save trees cut free. PDR proves that the banks stay disabled and that the vector path, the control, the collar, busy and the lane's reset register hold, but leaves the MAC array, the reciprocal and the update engine undecided after 40 minutes (2,411 s). The vector path's busy without the rows still in the array (`idle_flight.patch`) fails at step 262.
 - The S4 fault is caught by test=coef only, although the review table also names test=reg_reset for S4.
 - The register block's state default is unreachable but stays uncovered, since a text exclusion would also cover a reachable default in the same module.
