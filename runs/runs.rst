@@ -587,3 +587,13 @@ on the flow of e0bdf4b.
      - not run
      - 143,821 um2 with lanes and macros (87%)
      - top_layout.rst
+   * - T20
+     - 70cd6b5
+     - clock tree with repair
+     - -149.5 (memory test write data into error-buffer SRAM B)
+     - -6.84
+     - -26.8 (7,308 hold buffers)
+     - not run
+     - not run
+     - 144,934 um2 with lanes and macros (88%)
+     - top_layout.rst

@@ -925,3 +925,22 @@ the same area and wirelength as E1. After scan and repair, setup was -67.5 ps (T
 -32.7 ps in T14, with 38 pins over the 320 ps slew limit, most of them in the ingress (worst 640.7 ps
 at a top-level cell).
 
+
+T20's tree stage (3 threads) is the first full run of the present tree stage. It swapped 14 clock gates
+to SLVT, put 17 delay buffers ahead of 11 gates, brought the lanes' clock pins to 398.1 to 410.1 ps (a
+spread of 12.0 ps) and the top's registers to a mean of 771.8 ps against the lanes' 764.5 ps:
+
+::
+
+   [INFO FLW-0006] u_lane2 clock pin 410.1 ps with 7 delay buffers, latest pin 398.1 ps
+   [INFO FLW-0004] delay stage 3: registers 771.8 ps, blocks 764.5 ps
+   [INFO RSZ-0032] Inserted 7308 hold buffers.
+
+After the tree, setup was -149.5 ps at SS (TNS -6.84 ns) and hold -26.8 ps, with 7,308 hold buffers,
+against the probe's -101.9 ps and 2,538 buffers on T14's database. The worst path is the one the SRAM
+clocking was meant to answer: the memory test's write data from ``u_mbist/buf_bist_value_reg``
+(clocked at 712.4 ps) into error-buffer SRAM B's ``wd_in`` (clocked at 802.5 ps) behind 20 hold
+buffers. Joined to the clock net of a register that drives it, the SRAM still ends about 90 ps after
+that register, so the join did not bring the two together; why was not traced in this session. Hold
+misses at the ingress's stream inputs (``ds_in_data[*]``), whose budget follows the mean clock arrival
+of 661.1 ps while their registers are clocked at 783.1 ps.
