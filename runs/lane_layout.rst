@@ -497,3 +497,30 @@ shared machine.
 
 Its detailed route started from this global route on 12 threads and was still in progress when the
 session ended, so L8 has no routed database, views from the routed lane or sign-off run.
+
+Run L9
+------
+
+The machine was replaced again, so run L9 built the lane from synthesis at commit 812f37e, whose lane
+sources are those of L7 and L8, on 8 threads up to global route and on 12 threads for the detailed
+route. Synthesis, placement (-92.78 ps), scan (+25.06 ps), the tree (-3.24 ps, hold +17.90 ps) and
+global route (-1.21 ps, hold -0.32 ps, no overflow, 59%) repeated L8's reports to the last digit. The
+tree stage took 37 minutes, against 16 in L8, while a formal check and the top's stages shared the
+machine.
+
+The detailed route reached no marker in six iterations (22,057, 3,909, 2,519, 55, 12, 0) in 1 h 47 min
+on 12 threads, with a peak of 31.7 GB and 542,108 um of wire (L6: 566,391 um). The antenna check found
+no violation. The final stage's own report, on the parasitics extracted from the routed wires:
+
+::
+
+   Design area 18919 um^2 59% utilization.
+   worst slack max -37.16
+   tns max -59.65
+   worst slack min 24.37
+
+The worst path is L6's: ``update/select_row[0]_reg`` through three placement buffers into the MAC
+array's ``operand_a`` registers, launched at 390.5 ps and captured at 348.2 ps.
+
+.. image:: vpe_lane_l9_final.png
+   :width: 300

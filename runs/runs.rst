@@ -517,6 +517,26 @@ on the flow of e0bdf4b.
      - not run
      - 18,919 (59%) after global route
      - lane_layout.rst
+   * - L9
+     - 812f37e
+     - synthesis to global route with repair (repeat of L8)
+     - -92.8 placement, +25.1 scan, -3.2 tree, -1.2 global route
+     - -15.2, 0, -0.015, -0.001
+     - +17.9 tree, -0.3 global route
+     - none
+     - not run
+     - 18,919 (59%) after global route
+     - lane_layout.rst
+   * - L9
+     - 812f37e
+     - detailed route, final (flow's extraction)
+     - -37.2
+     - -0.060
+     - +24.4
+     - none
+     - 0 router markers in 6 iterations
+     - 18,919 (59%)
+     - lane_layout.rst
    * - T15
      - 5d2750b (lane port registers of b99e4a9)
      - scan with repair
