@@ -524,3 +524,60 @@ array's ``operand_a`` registers, launched at 390.5 ps and captured at 348.2 ps.
 
 .. image:: vpe_lane_l9_final.png
    :width: 300
+
+The project's own checks on L9's final database (``make check-utilization check-outline check-slvt
+check-clock-gating check-chains LEVEL=vpe_lane`` and ``make scan-sim LEVEL=vpe_lane``):
+
+::
+
+   CHECK vpe_lane_utilization FAIL 59.1% (51 to 57%, 54% specified)
+   CHECK vpe_lane_outline PASS 1.199 (165.7 x 198.7 um) (height to width 1.19 to 1.21, 1.2:1 specified)
+   CHECK vpe_lane_slvt_share PASS 8.3% (9238 of 111059 cells) (at most 35%)
+   CHECK vpe_lane_clock_gating PASS 96.0% (8820 of 9190 flops) (at least 92% of flops behind a clock gate)
+   CHECK vpe_lane_scan_chains PASS 460 flops (chain 0 of 20, 9190 flops in all) (at most 500 flops a chain, each from scan_in to its scan_out)
+   SCAN PASS vpe_lane: 20 chains of 450 to 460 flops, 9190 flops, 508 shift cycles
+
+L9's whole sign-off run (``signoff run signoff/vpe_lane.toml -j 10 --record``, 65 minutes) ended:
+
+::
+
+   FAIL  electrical   19 of 20 items passed, 2233 s
+           fail pending/*: nothing fails under the pending row vpe_lane:electrical: remove the row
+   OPEN  slack        49 of 54 items passed, 2241 s
+           fail setup/func/SS: -0.037157 ns (at least 0), update/select_row[0]_reg/QN to array/operand_a[39]_reg/D; 6 of 18753 endpoints miss, by 0.05965 ns in all
+           fail hold/func/FF: -0.000905 ns (at least 0), control/staging[234]_reg/QN to update/context_rows[2][163]_reg/SI; 1 of 18753 endpoints miss, by 0.000905 ns in all
+   SIGNOFF FAIL vpe_lane (not signed off): 23 passed; failed: electrical; open: size, rtl, slack; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+No pin breaks the 320 ps slew limit in any mode or corner (worst 292.6 ps at SS, against 34 pins over
+in L6), so the electrical row was removed from ``signoff/pending``. Sign-off's setup figure equals the
+final stage's own (-37.16 ps), which reads the same extracted parasitics. Power is 20.65 mW at TT on the
+workload (L6: 21.0 mW) and the static drop 0.77 mV (0.11%). The hold miss of 0.9 ps at FF lies on one
+scan input, and the setup miss is the path that the ECO stage repairs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - L6 (64929a5)
+     - L9 (sources of 812f37e)
+   * - setup at SS, func and bist
+     - -30.5 ps, 34 endpoints
+     - -37.2 ps, 6 endpoints
+   * - hold at FF
+     - +2.0 ps
+     - -0.9 ps, 1 endpoint
+   * - slew pins over 320 ps at SS / TT / FF
+     - 34 / 21 / 25
+     - 0 / 0 / 0
+   * - wire
+     - 566,391 um
+     - 542,108 um
+   * - power at TT, workload
+     - 21.0 mW
+     - 20.65 mW
+   * - static IR drop
+     - 1.45 mV (0.21%)
+     - 0.77 mV (0.11%)
+   * - cells for ``size``
+     - 84,598
+     - 84,599

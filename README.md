@@ -4,9 +4,9 @@ Clinker-VPE is a G.fast vectoring engine for one quarter of the band: 4 lines by
 
 <img src="runs/vpe_top_t14_grt.png" width="700" alt="vpe_top after its global route (run T14), four lanes east of the error-buffer SRAMs">
 
-<img src="runs/vpe_lane_l6_final.png" width="300" alt="vpe_lane routed and filled (run L6), banks in the north row, ports on the south edge">
+<img src="runs/vpe_lane_l9_final.png" width="300" alt="vpe_lane routed and filled (run L9), banks in the north row, ports on the south edge">
 
-The design is not signed off. The RTL was frozen at commit 981a9be, and one change has followed with a reason from a run report: a register at the lane's reset pin, with one stage less in the top's reset pipeline (c9933e3, from run T11's report), which lane run L7 has built from synthesis. Placed timing at SS, with scan flops, clock gates, the 5% derate and the locked uncertainty, is within the 45 ps allowance at both levels: the lane has +25.0 ps (run L6) and the top -15.2 ps (run T11) and -32.7 ps (run T14). The lane on the frozen RTL (run L6, sources at 64929a5) is routed with no router marker, filled and streamed to GDS, and its whole `signoff run` ends SIGNOFF OPEN: 23 checks pass, and size, rtl, slack (setup -30.5 ps at SS) and electrical (34 slew pins at SS) are open on their pending rows. The top has its first global route without overflow (run T14, 4053459); its setup after global route missed by 224.5 ps, so it is not routed in detail and has no GDS or whole sign-off run. The top's tree stage now buffers the wires to the lanes' clock pins before it balances, delays the lanes nearer the root to the latest lane pin, moves the balance delay of gated branches ahead of their gates, swaps clock gates short of enable time to SLVT and clocks each error-buffer SRAM with the registers that drive it. On T14's scan database the first two took setup after the tree from -183.2 to -101.9 ps and the hold buffers from 6,441 to 2,538, and the SLVT swap took the worst gate enables from about -60 to -28 ps on that result; the SRAM clocking was not measured, since the first full run with the whole stage (T17) diverged in global placement.
+The design is not signed off. The RTL was frozen at commit 981a9be, and one change has followed with a reason from a run report: a register at the lane's reset pin, with one stage less in the top's reset pipeline (c9933e3, from run T11's report), which lane runs L7 to L9 have built from synthesis. Placed timing at SS, with scan flops, clock gates, the 5% derate and the locked uncertainty, is within the 45 ps allowance at both levels: the lane has +25.0 ps (run L6) and the top -15.2 ps (run T11) and -32.7 ps (run T14). The lane on the present RTL (run L9, commit 812f37e) is routed with no router marker, filled and streamed to GDS. Its whole `signoff run` passed 23 checks and ended SIGNOFF FAIL on one item only: no pin breaks the slew limit any more, so the pending row for electrical had nothing under it, and that row has since been removed. Size, rtl and slack (setup -37.2 ps at SS on 6 endpoints, hold -0.9 ps at FF on one) are open on their pending rows. The top has its first global route without overflow (run T14, 4053459); its setup after global route missed by 224.5 ps, so it is not routed in detail and has no GDS or whole sign-off run. The top's tree stage now buffers the wires to the lanes' clock pins before it balances, delays the lanes nearer the root to the latest lane pin, moves the balance delay of gated branches ahead of their gates, swaps clock gates short of enable time to SLVT and clocks each error-buffer SRAM with the registers that drive it. On T14's scan database the first two took setup after the tree from -183.2 to -101.9 ps and the hold buffers from 6,441 to 2,538, and the SLVT swap took the worst gate enables from about -60 to -28 ps on that result; the first full run with the whole stage (T20, after the placement divergence of T17 to T19 was answered with a slower density penalty growth) gave -149.5 ps after the tree, with the worst path still the BIST write data into error-buffer SRAM B.
 
 ## Targets and results
 
@@ -21,22 +21,22 @@ Each figure names its run (runs/runs.rst) and the commit of that run. The README
 | lane cells | 27,000 (estimate), 81,000 for the `size` check | 93,400 at C = 4 (L6's sign-off counted 84,598 without buffers and ties) | L7 synthesis, 84e0be3; `signoff` size on L6 |
 | top own cells | 18,000 (estimate) | 30,740 (correction trees in gates), whole engine 404,336 | T10 synthesis, 56a70b4 |
 | lane standard-cell area | 3,400 to 5,000 um2 (floorplan window) | 10,855 um2 at synthesis | L6, 56a70b4 |
-| lane setup and hold, sign-off | met | setup -30.5 ps at SS in func and bist (34 endpoints, TNS -0.24 ns), +77.3 ps at TT, +96.5 ps at FF, shift met; hold met in every mode and corner, +2.0 ps at FF (L5: -53.8 ps and -5.8 ps) | L6 whole sign-off run, 64929a5 |
-| lane slew, sign-off | 320 ps | 34 pins over at SS, worst 343.7 ps, 21 at TT and 25 at FF (L5: 98, 40 and 36) | L6 whole sign-off run, 64929a5 |
-| lane routing | no violation | 0 router markers in 7 iterations, 566,391 um of wire (L5: 543,520 um) | L6 detailed route, sources at 64929a5 |
-| lane power and IR drop, sign-off | reported | 21.0 mW at TT on the workload, static drop 1.45 mV (0.21%) over the lane's M6 pins | L6 whole sign-off run, 64929a5 |
+| lane setup and hold, sign-off | met | setup -37.2 ps at SS in func and bist (6 endpoints, TNS -0.06 ns), +141.6 ps at TT, +204.4 ps at FF, shift met; hold -0.9 ps at FF on one scan input, met at SS and TT (L6: setup -30.5 ps, hold met) | L9 whole sign-off run, sources of 812f37e |
+| lane slew, sign-off | 320 ps | no pin over in any mode or corner, worst 292.6 ps at SS (L6: 34 pins over at SS) | L9 whole sign-off run, sources of 812f37e |
+| lane routing | no violation | 0 router markers in 6 iterations, 542,108 um of wire (L6: 566,391 um) | L9 detailed route, 812f37e |
+| lane power and IR drop, sign-off | reported | 20.65 mW at TT on the workload, static drop 0.77 mV (0.11%) over the lane's M6 pins | L9 whole sign-off run, sources of 812f37e |
 | lane setup WNS at placement, with scan | -45 ps or better | +25.0 ps in func and bist (TNS 0), +3,250 ps in shift | L6, 56a70b4 |
-| top setup WNS at placement, with scan | -45 ps or better | func and bist -15.2 ps (TNS -20 ps, T11; -16.8 ps in T12; -32.7 ps in T14) at `scan_out[14]`, shift +85.2 ps (T12); T10 -33.7 ps at lane 3's reset pin, T8 -182.3 ps on upd_ready | T11 at 8dda574, T12 at b2122aa, T14 at 4053459, T10 at 56a70b4 |
-| top setup after the tree | met at sign-off | -101.9 ps into error-buffer SRAM B's write data (TNS -3.5 ns), hold -17.2 ps with 2,538 hold buffers, with the lane pin balance and the gate delay moved ahead of the gates, on T14's scan database and netlist; T14 itself: -183.2 ps at line 3's egress clock gate enables from `us_out_ready` (TNS -18.4 ns), 6,441 hold buffers | tree probe at 6c53fdd; T14 at 4053459 |
+| top setup WNS at placement, with scan | -45 ps or better | func and bist -15.2 ps (TNS -20 ps, T11; -16.8 ps in T12; -32.7 ps in T14; -67.5 ps in T20 at 70cd6b5) at `scan_out[14]`, shift +85.2 ps (T12); T10 -33.7 ps at lane 3's reset pin, T8 -182.3 ps on upd_ready | T11 at 8dda574, T12 at b2122aa, T14 at 4053459, T10 at 56a70b4 |
+| top setup after the tree | met at sign-off | T20, the first full run of the present tree stage: -149.5 ps into error-buffer SRAM B's write data (TNS -6.84 ns), hold -26.8 ps with 7,308 hold buffers. Earlier: -101.9 ps into error-buffer SRAM B's write data (TNS -3.5 ns), hold -17.2 ps with 2,538 hold buffers, with the lane pin balance and the gate delay moved ahead of the gates, on T14's scan database and netlist; T14 itself: -183.2 ps at line 3's egress clock gate enables from `us_out_ready` (TNS -18.4 ns), 6,441 hold buffers | T20 at 70cd6b5; tree probe at 6c53fdd; T14 at 4053459 |
 | top routing overflow | none | no overflow after the first pass of the global route (560,334 um); 40 tracks in 37 cells with 15% of the horizontal tracks kept back | T14 at 4053459 |
 | south channel, busiest cut | 369 wires (specification) | 534 nets along the channel at x = 337 um after scan (T11: 643) | T14, 4053459, `make congestion` |
-| lane utilization | 54% | 59.0% routed and filled | L6 final, own check `check-utilization` |
-| lane outline | 1.2:1 | 165.7 x 198.7 um (1.199) | L6 final, own check |
+| lane utilization | 54% | 59.1% routed and filled | L9 final, own check `check-utilization` |
+| lane outline | 1.2:1 | 165.7 x 198.7 um (1.199) | L9 final, own check |
 | top channels, aspect | 12 um, about 3.5:1 | 12.0 um, 781.8 x 217.1 um (3.60) | T7 floorplan |
 | flops behind clock gates | 92% | 95.4% of the engine's 42,186 flops: lane 96.0% of 9,189, top own 91.6% of 5,430 | L6 and T10 placement reports, 56a70b4 |
 | lane gates at the root | one per lane near the root | 4 gates with their falling-edge enable registers next to `clk_core` | T10 placement |
-| SLVT share | at most 35% of cells | 8.9% (lane, L6 final), 3.0% (top, T2) | own check |
-| scan chains | at most 500 flops | lane 20 chains of 449 to 460 flops, flushed by the scan shift simulation of L6's final netlist; top 96 chains (16 of its own, longest 348) | own check and `make scan-sim`, L6; T14 scan report |
+| SLVT share | at most 35% of cells | 8.3% (lane, L9 final), 3.0% (top, T2) | own check |
+| scan chains | at most 500 flops | lane 20 chains of 449 to 460 flops, flushed by the scan shift simulation of L9's final netlist; top 96 chains (16 of its own, longest 348) | own check and `make scan-sim`, L6; T14 scan report |
 | idle and showtime power | 15% and 35% of full load | 1.1% and 5.1% of 183 mW | own check on placed databases (L4 and T2) |
 | SRAMs enabled in idle | none | 0 of 18 | own check, idle run |
 | IR drop at 1.25x full load | 3% per rail | VDD 4.64%, VSS 4.66% (top grid alone 4.30%) | own check on T2 with L4 after the tree, 43b031d |
@@ -48,37 +48,37 @@ Not measured yet: the top's detailed route, GDS and sign-off, flat timing and sk
 
 ## Whole sign-off run of the lane
 
-The lane's whole run (`signoff run signoff/vpe_lane.toml -j 8 --record`) ran on the routed, filled lane of run L6, at commit 64929a5, which holds L6's sources: the frozen RTL with the repair margins. It took 82 minutes on a machine that was running the top's global route at the same time. Its verdict is SIGNOFF OPEN: 23 checks passed, and size, rtl, slack and electrical failed only on items listed in `signoff/pending`. runs/signoff.csv holds this run's figures. The last lane run before it, on L5 (7b947e7, before the freeze and the margins), ended SIGNOFF FAIL.
+The lane's whole run (`signoff run signoff/vpe_lane.toml -j 10 --record`) ran on the routed, filled lane of run L9, built from the sources of commit 812f37e (the RTL of c9933e3). It took 65 minutes while the top's stages and the lane's ECO ran beside it. Its verdict is SIGNOFF FAIL on a single item: electrical found no pin over a limit, so the pending row `vpe_lane:electrical` had nothing under it, and the row was removed after the run. Size, rtl and slack failed only on items listed in `signoff/pending`. runs/signoff.csv holds this run's figures. The run before it, on L6 (64929a5, the RTL before c9933e3), ended SIGNOFF OPEN with 34 slew pins on the electrical row.
 
 | check | result | figure |
 |---|---|---|
 | lock, design, structure, placement, grid, equiv, crossings, macros, parasitics, corners, sdc, constrained, exceptions, routing | pass | |
 | bench, coverage, mutants, gatesim | pass | 13 runs; lines and branches 100%; mutants 29 of 30 and 19 of 20; 20 gate-level items on the synthesized and final netlists |
-| drc | pass | the kit's deck on 68 of the die's 340 windows, 0 violations (39,334 markers in 13 rules that stock blocks break too are not judged) |
+| drc | pass | the kit's deck on 68 of the die's 340 windows, 0 violations (37,929 markers in 13 rules that stock blocks break too are not judged) |
 | lvs | pass | the kit has no LVS deck, so `signoff` traced the GDS's metal and vias to the cells' pins |
-| clocks | pass | clock latency 396 / 288 / 228 ps at SS / TT / FF, skew 124.6 ps, port skew 73.7 ps |
-| power, ir | pass | 21.0 mW at TT on the workload (clock 3.1 mW, SRAMs 7.7 mW); static drop 1.45 mV (0.21%) |
-| size | open (pending) | 84,598 cells against at most 81,000 |
-| slack | open (pending) | setup -30.5 ps at SS in func and bist (34 of 18,751 endpoints, TNS -0.24 ns), from `update/select_row[2]_reg` into the MAC array's operand registers; TT +77.3 ps, FF +96.5 ps; shift met; hold met in every mode and corner (+2.0 ps at FF) |
-| electrical | open (pending) | 34 pins over the 320 ps slew limit at SS (worst 343.7 ps at `control/_4499_/A2`), 21 at TT, 25 at FF |
-| rtl | open (pending) | 56 of 9,133 registers' next states differ from the RTL; 16 RTL registers and 43 netlist registers have no partner |
+| clocks | pass | mean clock arrival 370 / 270 / 214 ps at SS / TT / FF, skew 123.4 ps, port skew 39.1 ps in func at SS (44.5 ps allowed) |
+| power, ir | pass | 20.65 mW at TT on the workload (clock 2.86 mW, SRAMs 7.70 mW); static drop 0.77 mV (0.11%) |
+| electrical | fail (stale pending row, removed) | no pin over the 320 ps slew limit in any mode or corner (worst 292.6 ps at SS), no capacitance over its limit |
+| size | open (pending) | 84,599 cells against at most 81,000 |
+| slack | open (pending) | setup -37.2 ps at SS in func and bist (6 of 18,753 endpoints, TNS -0.06 ns), from `update/select_row[0]_reg` into the MAC array's operand registers; TT +141.6 ps, FF +204.4 ps; shift met (+2.84 ns); hold -0.9 ps at FF in every mode at `update/context_rows[2][163]_reg/SI`, met at SS (+36.8 ps) and TT (+23.8 ps) |
+| rtl | open (pending) | 56 of 9,134 registers' next states differ from the RTL; 16 RTL registers and 51 netlist registers have no partner |
 | frozen, antenna, rebuilt, levels, goals, faults, record | not applicable | the kit has no antenna rules; nothing listed for the others at this level; the record was written |
 
-The lane's own checks on L6's final database: utilization 59.0% (fails, 54% specified), outline 1.199, SLVT 8.9% of cells, 96.0% of flops behind clock gates, 20 chains of at most 460 flops, and the scan shift simulation of the final netlist passes (SCAN PASS, 508 shift cycles).
+The lane's own checks on L9's final database: utilization 59.1% (fails, 54% specified), outline 1.199, SLVT 8.3% of cells, 96.0% of flops behind clock gates, 20 chains of at most 460 flops, and the scan shift simulation of the final netlist passes (SCAN PASS, 508 shift cycles).
 
 ## Open and closed
 
-Closed: specification, interface and review documents; the whole RTL at full size, frozen at 981a9be, with one change after it for a reason from a run report (c9933e3); the bench (ten runs) with coverage over 90% at both levels; the S4 check, the read-back at the clamps and the lane gate request check, each seen to fail on a planted fault (`signoff` faults); the idle run's check that every lane clock stops and the update slot check, each seen to fail on the mutant it answers; constraints for both levels and all three modes; placed timing within 45 ps at both levels in func, bist and shift (L6, T11, T12 and T14); the lane on the frozen RTL from synthesis to GDS with its whole sign-off run, SIGNOFF OPEN (L6); the top's global route without overflow (T14, design review R13); the update bus leaving its send register with no logic after it and the lanes' `upd_ready` registered at the top; the result bus and read data merged in lane order; the lane gate enables registered at the root; the project's own checks (floorplan figures, SLVT share, chains, clock gating, lane gates, flat timing and skew, power ratios, SRAM idle, IR drop, scan shift simulation, four-state simulation), each seen to fail on a bad input.
+Closed: specification, interface and review documents; the whole RTL at full size, frozen at 981a9be, with one change after it for a reason from a run report (c9933e3); the bench (ten runs) with coverage over 90% at both levels; the S4 check, the read-back at the clamps and the lane gate request check, each seen to fail on a planted fault (`signoff` faults); the idle run's check that every lane clock stops and the update slot check, each seen to fail on the mutant it answers; constraints for both levels and all three modes; placed timing within 45 ps at both levels in func, bist and shift (L6, T11, T12 and T14); the lane from synthesis to GDS on the present RTL with its whole sign-off run (L9: no slew pin over the limit, open only on size, rtl and slack); the top's global route without overflow (T14, design review R13); the update bus leaving its send register with no logic after it and the lanes' `upd_ready` registered at the top; the result bus and read data merged in lane order; the lane gate enables registered at the root; the project's own checks (floorplan figures, SLVT share, chains, clock gating, lane gates, flat timing and skew, power ratios, SRAM idle, IR drop, scan shift simulation, four-state simulation), each seen to fail on a bad input.
 
 Open:
-- Top timing. After global route T14 missed setup by 224.5 ps (TNS -35.1 ns) on the broadcast bus from the ingress into lanes 0, 2 and 3 and at lane 2's reset pin (-187.4 ps); repair stopped with `RSZ-0062`; hold was met (+4.4 ps). A probe of T14's global-routed database with placement parasitics put the cause in the clock tree and in single registers that serve the whole 782 um row: the lanes' clock pins spread by 107 ps, the top's registers ended about 40 ps after the lanes' on average, the gated branches' gates were clocked about 250 ps ahead of their registers, and the BIST, update and read-data buses crossed the row in one cycle. The present tree stage answers the first three (setup -101.9 ps after the tree on T14's scan database with the lane pin balance and the gate delay moved ahead of the gates, worst then the BIST write data into error-buffer SRAM B behind 17 hold buffers, which the SRAM clocking now addresses, then lane 3's BIST inputs and the update bus into lane 3). Lane port registers did not answer the fourth (runs T15 and T16, below), and the first full run with the new tree stage (T17) stopped in global placement with `GPL-0305`. The top is therefore not routed in detail and has no GDS or whole sign-off run.
-- Lane run L7 (the RTL of c9933e3, with the lane's reset register) is built from synthesis through global route at commit 84e0be3: 93,400 cells, setup -3.2 ps and hold +17.9 ps after the tree with 12,467 hold buffers, setup -1.2 ps and hold -0.3 ps after global route with no overflow, 59% utilization. Run L8 built it again from synthesis at 8b4a819 on a new machine and repeated every stage report of L7 to the last digit through global route. Its detailed route, final database, views and sign-off run are not done, so the lane's sign-off figures are still L6's, on the RTL before c9933e3.
+- Top timing. After global route T14 missed setup by 224.5 ps (TNS -35.1 ns) on the broadcast bus from the ingress into lanes 0, 2 and 3 and at lane 2's reset pin (-187.4 ps); repair stopped with `RSZ-0062`; hold was met (+4.4 ps). A probe of T14's global-routed database with placement parasitics put the cause in the clock tree and in single registers that serve the whole 782 um row: the lanes' clock pins spread by 107 ps, the top's registers ended about 40 ps after the lanes' on average, the gated branches' gates were clocked about 250 ps ahead of their registers, and the BIST, update and read-data buses crossed the row in one cycle. The present tree stage answers the first three (setup -101.9 ps after the tree on T14's scan database with the lane pin balance and the gate delay moved ahead of the gates, worst then the BIST write data into error-buffer SRAM B behind 17 hold buffers, which the SRAM clocking now addresses, then lane 3's BIST inputs and the update bus into lane 3). Lane port registers did not answer the fourth (runs T15 and T16, below). The first full run with the new tree stage (T17) and its repeats T18 and T19 diverged in global placement (`GPL-0305`) after the routability step. With the density penalty growing by at most 3% an iteration (70cd6b5), run T20 placed without divergence: -67.5 ps after scan and repair, -149.5 ps after the tree (TNS -6.84 ns, hold -26.8 ps, 7,308 hold buffers), where error-buffer SRAM B is still clocked 90 ps after the memory test register that drives its write data. T20's global route ended without overflow (548,431 um); its repair on routed parasitics was still running when these records were written. The top is therefore not routed in detail and has no GDS or whole sign-off run.
+- Lane run L7 (the RTL of c9933e3, with the lane's reset register) is built from synthesis through global route at commit 84e0be3: 93,400 cells, setup -3.2 ps and hold +17.9 ps after the tree with 12,467 hold buffers, setup -1.2 ps and hold -0.3 ps after global route with no overflow, 59% utilization. Run L8 built it again from synthesis at 8b4a819 on a new machine and repeated every stage report of L7 to the last digit through global route. Run L9 built it a third time at 812f37e, repeated L8 through global route, and routed it with no marker in six iterations (1 h 47 min on 12 threads, 542,108 um of wire). Its whole sign-off run is described below.
 - Lane port registers. Runs T15 and T16 tried, for each lane, a copy of the last register of every bus that the top sends to all lanes and registers for the lane's returns (commit b99e4a9). Wherever the copies stood, the row's 450 to 550 um of wire either followed them into the lanes' port budget (T15, -175.6 ps after the tree) or came after the ingress's and the tracking controller's selection logic of about 625 ps ahead of them (T16, -179.0 ps after scan). The change was taken out again (e5f6e8b); a rework needs shorter selection logic ahead of the copies, since the vector latency bound leaves no cycle to add.
 - Top shift mode at FF. Run T12 met shift at placement (+85.2 ps) with the tree for `scan_en`. On T14's global route, a probe in shift mode at SS alone (routed estimates, propagated clocks) gives setup +5.6 ps, on the register handshake bound as in func, and hold +6.2 ps; shift at FF and the routed slews of the `scan_en` tree were not measured.
-- Lane sign-off (L6): setup -30.5 ps at SS and 34 slew pins over 320 ps, left for an ECO on the routed lane. The ECO stage is still out of the chain. Its incremental route in L4 broke because the stage extracted parasitics in the routing session, which drops the router's patches from the wires (141,178 patch shapes before the extraction, none after). `flow/eco.tcl` now extracts in a session of its own, whose SPEF matched sign-off's for L6, and routes the changed nets in a scratch session from the DEF with every other net held. On L6 the repair (4 slew buffers, 18 threshold-voltage swaps, 3 hold buffers) estimated setup +10.6 ps at SS and no slew pin over the limit, but the route of its 14 changed nets was stopped in its second iteration (986 markers after the first) to give a full lane route the memory, so the stage has not yet been seen to end clean.
+- Lane sign-off (L9): setup -37.2 ps at SS on 6 endpoints and hold -0.9 ps at FF on one scan input, left for an ECO on the routed lane (L6 had -30.5 ps and 34 slew pins over 320 ps). The ECO stage is still out of the chain. Its incremental route in L4 broke because the stage extracted parasitics in the routing session, which drops the router's patches from the wires (141,178 patch shapes before the extraction, none after). `flow/eco.tcl` now extracts in a session of its own, whose SPEF matched sign-off's for L6, and routes the changed nets in a scratch session from the DEF with every other net held. On L6 the repair (4 slew buffers, 18 threshold-voltage swaps, 3 hold buffers) estimated setup +10.6 ps at SS and no slew pin over the limit, but the route of its 14 changed nets was stopped in its second iteration (986 markers after the first) to give a full lane route the memory, so the stage has not yet been seen to end clean.
 - Lane views from the routed lane. The routed views had given mean register latencies of 275.1, 198.1 and 154.9 ps at SS, TT and FF for L6, against sign-off's 396, 288 and 228 ps, because the extracted parasitics were never read into the timing engine. The views and the final report now read them back from a SPEF; a view written so from L6's final database gives 427.1 ps at SS. The top's runs use the views from the lane's tree (L7's since run T15).
 - Lane size. 93,400 cells (L7; L6: 93,399) against the 27,000 estimate, with `MAC_CELLS` = 4. The five complex 18x18 multipliers and the reciprocal take about 55,000 cells. `vpe_lane:size` is pending (84,598 cells at sign-off against at most 81,000).
-- Lane utilization is 59.0% routed and filled in L6 (58% in L5) against 54%, mostly hold buffers and repair after placement at 52%.
+- Lane utilization is 59.1% routed and filled in L9 (59.0% in L6, 58% in L5) against 54%, mostly hold buffers and repair after placement at 52%.
 - IR drop is 4.66% against 3% on the T2 grid. The drop lies in the M7 straps and the vias from the lanes' M6 pins up to M8 (top_placement.rst).
 - Top own cells are 30,740 (T10) against the 18,000 estimate; the correction trees left in gates added about 7,000.
 - C = 2 is specified and modelled but not built.
