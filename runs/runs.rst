@@ -617,3 +617,13 @@ on the flow of e0bdf4b.
      - not run
      - 144,934 um2 with lanes and macros (88%)
      - top_layout.rst
+   * - T20
+     - 70cd6b5
+     - global route with repair
+     - -190.9 (ingress broadcast bus into lane 3)
+     - -17.5
+     - -4.2 (2,100 more hold buffers)
+     - none after four extra iterations (548,431 um)
+     - not run
+     - 145,141 um2 with lanes and macros (88%)
+     - top_layout.rst
