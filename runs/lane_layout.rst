@@ -581,3 +581,20 @@ scan input, and the setup miss is the path that the ECO stage repairs.
    * - cells for ``size``
      - 84,598
      - 84,599
+
+The ECO stage (``make eco LEVEL=vpe_lane THREADS=2``) ran on L9's routed database beside the sign-off
+run. Its repair on the extracted parasitics added 2 slew buffers, sized 2 cells up, swapped the
+threshold voltage of 8, swapped pins on 3 and added 3 hold buffers, with an estimated setup of +11.4 ps
+at SS and hold +6.9 ps:
+
+::
+
+   [INFO FLW-0020] ECO added or resized 6 instances, swapped Vt on 8 and removed 0
+   [INFO FLW-0021] ECO reroutes 18 nets
+   [INFO FLW-0028] 119038 nets held as special wires
+
+The scratch route of the 18 changed nets, with every other net held as special wires, went from 667
+markers to 2 in six iterations (667, 82, 50, 5, 5, 2) at a peak of 15.6 GB, against 986 after the first
+iteration on L6, and then held at two shorts on M2 through its eleventh iteration. The stage was still
+in its later iterations when the records were committed, so it has not been seen to end clean, and the
+final stage still starts from the routed database.

@@ -6,7 +6,7 @@ Clinker-VPE is a G.fast vectoring engine for one quarter of the band: 4 lines by
 
 <img src="runs/vpe_lane_l9_final.png" width="300" alt="vpe_lane routed and filled (run L9), banks in the north row, ports on the south edge">
 
-The design is not signed off. The RTL was frozen at commit 981a9be, and one change has followed with a reason from a run report: a register at the lane's reset pin, with one stage less in the top's reset pipeline (c9933e3, from run T11's report), which lane runs L7 to L9 have built from synthesis. Placed timing at SS, with scan flops, clock gates, the 5% derate and the locked uncertainty, is within the 45 ps allowance at both levels: the lane has +25.0 ps (run L6) and the top -15.2 ps (run T11) and -32.7 ps (run T14). The lane on the present RTL (run L9, commit 812f37e) is routed with no router marker, filled and streamed to GDS. Its whole `signoff run` passed 23 checks and ended SIGNOFF FAIL on one item only: no pin breaks the slew limit any more, so the pending row for electrical had nothing under it, and that row has since been removed. Size, rtl and slack (setup -37.2 ps at SS on 6 endpoints, hold -0.9 ps at FF on one) are open on their pending rows. The top has its first global route without overflow (run T14, 4053459); its setup after global route missed by 224.5 ps, so it is not routed in detail and has no GDS or whole sign-off run. The top's tree stage now buffers the wires to the lanes' clock pins before it balances, delays the lanes nearer the root to the latest lane pin, moves the balance delay of gated branches ahead of their gates, swaps clock gates short of enable time to SLVT and clocks each error-buffer SRAM with the registers that drive it. On T14's scan database the first two took setup after the tree from -183.2 to -101.9 ps and the hold buffers from 6,441 to 2,538, and the SLVT swap took the worst gate enables from about -60 to -28 ps on that result; the first full run with the whole stage (T20, after the placement divergence of T17 to T19 was answered with a slower density penalty growth) gave -149.5 ps after the tree, with the worst path still the BIST write data into error-buffer SRAM B.
+The design is not signed off. The RTL was frozen at commit 981a9be, and one change has followed with a reason from a run report: a register at the lane's reset pin, with one stage less in the top's reset pipeline (c9933e3, from run T11's report), which lane runs L7 to L9 have built from synthesis. Placed timing at SS, with scan flops, clock gates, the 5% derate and the locked uncertainty, is within the 45 ps allowance at both levels: the lane has +25.0 ps (run L6) and the top -15.2 ps (run T11) and -32.7 ps (run T14). The lane on the present RTL (run L9, commit 812f37e) is routed with no router marker, filled and streamed to GDS. Its whole `signoff run` passed 23 checks and ended SIGNOFF FAIL on one item only: no pin breaks the slew limit any more, so the pending row for electrical had nothing under it, and that row has since been removed. Size, rtl and slack (setup -37.2 ps at SS on 6 endpoints, hold -0.9 ps at FF on one) are open on their pending rows. The top's global route has no overflow (runs T14 and T20); its setup after global route misses by 190.9 ps (T20, 70cd6b5; T14: 224.5 ps), so it is not routed in detail and has no GDS or whole sign-off run. The top's tree stage now buffers the wires to the lanes' clock pins before it balances, delays the lanes nearer the root to the latest lane pin, moves the balance delay of gated branches ahead of their gates, swaps clock gates short of enable time to SLVT and clocks each error-buffer SRAM with the registers that drive it. On T14's scan database the first two took setup after the tree from -183.2 to -101.9 ps and the hold buffers from 6,441 to 2,538, and the SLVT swap took the worst gate enables from about -60 to -28 ps on that result; the first full run with the whole stage (T20, after the placement divergence of T17 to T19 was answered with a slower density penalty growth) gave -149.5 ps after the tree, with the worst path still the BIST write data into error-buffer SRAM B.
 
 ## Targets and results
 
@@ -75,7 +75,7 @@ Open:
 - Lane run L7 (the RTL of c9933e3, with the lane's reset register) is built from synthesis through global route at commit 84e0be3: 93,400 cells, setup -3.2 ps and hold +17.9 ps after the tree with 12,467 hold buffers, setup -1.2 ps and hold -0.3 ps after global route with no overflow, 59% utilization. Run L8 built it again from synthesis at 8b4a819 on a new machine and repeated every stage report of L7 to the last digit through global route. Run L9 built it a third time at 812f37e, repeated L8 through global route, and routed it with no marker in six iterations (1 h 47 min on 12 threads, 542,108 um of wire). Its whole sign-off run is described below.
 - Lane port registers. Runs T15 and T16 tried, for each lane, a copy of the last register of every bus that the top sends to all lanes and registers for the lane's returns (commit b99e4a9). Wherever the copies stood, the row's 450 to 550 um of wire either followed them into the lanes' port budget (T15, -175.6 ps after the tree) or came after the ingress's and the tracking controller's selection logic of about 625 ps ahead of them (T16, -179.0 ps after scan). The change was taken out again (e5f6e8b); a rework needs shorter selection logic ahead of the copies, since the vector latency bound leaves no cycle to add.
 - Top shift mode at FF. Run T12 met shift at placement (+85.2 ps) with the tree for `scan_en`. On T14's global route, a probe in shift mode at SS alone (routed estimates, propagated clocks) gives setup +5.6 ps, on the register handshake bound as in func, and hold +6.2 ps; shift at FF and the routed slews of the `scan_en` tree were not measured.
-- Lane sign-off (L9): setup -37.2 ps at SS on 6 endpoints and hold -0.9 ps at FF on one scan input, left for an ECO on the routed lane (L6 had -30.5 ps and 34 slew pins over 320 ps). The ECO stage is still out of the chain. Its incremental route in L4 broke because the stage extracted parasitics in the routing session, which drops the router's patches from the wires (141,178 patch shapes before the extraction, none after). `flow/eco.tcl` now extracts in a session of its own, whose SPEF matched sign-off's for L6, and routes the changed nets in a scratch session from the DEF with every other net held. On L6 the repair (4 slew buffers, 18 threshold-voltage swaps, 3 hold buffers) estimated setup +10.6 ps at SS and no slew pin over the limit, but the route of its 14 changed nets was stopped in its second iteration (986 markers after the first) to give a full lane route the memory, so the stage has not yet been seen to end clean.
+- Lane sign-off (L9): setup -37.2 ps at SS on 6 endpoints and hold -0.9 ps at FF on one scan input, left for an ECO on the routed lane (L6 had -30.5 ps and 34 slew pins over 320 ps). The ECO stage is still out of the chain. Its incremental route in L4 broke because the stage extracted parasitics in the routing session, which drops the router's patches from the wires (141,178 patch shapes before the extraction, none after). `flow/eco.tcl` now extracts in a session of its own, whose SPEF matched sign-off's for L6, and routes the changed nets in a scratch session from the DEF with every other net held. On L6 the repair (4 slew buffers, 18 threshold-voltage swaps, 3 hold buffers) estimated setup +10.6 ps at SS and no slew pin over the limit, but the route of its 14 changed nets was stopped in its second iteration (986 markers after the first) to give a full lane route the memory, so the stage has not yet been seen to end clean. On L9 the repair (2 slew buffers, 2 cells sized up, 8 threshold-voltage swaps, 3 pin swaps, 3 hold buffers) estimated setup +11.4 ps at SS, and the scratch route of its 18 changed nets went from 667 markers to 2 in six iterations (667, 82, 50, 5, 5, 2) and then held at 2 shorts on M2 through its eleventh iteration, where it was left when the records were committed; no ECO database exists.
 - Lane views from the routed lane. The routed views had given mean register latencies of 275.1, 198.1 and 154.9 ps at SS, TT and FF for L6, against sign-off's 396, 288 and 228 ps, because the extracted parasitics were never read into the timing engine. The views and the final report now read them back from a SPEF; a view written so from L6's final database gives 427.1 ps at SS. The top's runs use the views from the lane's tree (L7's since run T15).
 - Lane size. 93,400 cells (L7; L6: 93,399) against the 27,000 estimate, with `MAC_CELLS` = 4. The five complex 18x18 multipliers and the reciprocal take about 55,000 cells. `vpe_lane:size` is pending (84,598 cells at sign-off against at most 81,000).
 - Lane utilization is 59.1% routed and filled in L9 (59.0% in L6, 58% in L5) against 54%, mostly hold buffers and repair after placement at 52%.
