@@ -84,9 +84,12 @@ $(OUT)/8_route.odb: $(call stamps,flow/route.tcl $(LAYOUT_COMMON) $(OUT)/7_grt.o
 ECO_DESIGN_REPAIR_FLAGS ?= -slew_margin 10
 ECO_SETUP_REPAIR_FLAGS ?= -setup_margin 10
 ECO_HOLD_MARGIN ?= 3
+ECO_ROUTE_ITERATIONS ?= 20
+ECO_ROUTE_ROUNDS ?= 3
 $(OUT)/8_1_eco.odb: $(call stamps,flow/eco.tcl $(LAYOUT_COMMON) $(SDC) $(OUT)/8_route.odb)
 	CORNERS="$(REPAIR_CORNERS)" ECO_DESIGN_REPAIR_FLAGS="$(ECO_DESIGN_REPAIR_FLAGS)" \
 		ECO_SETUP_REPAIR_FLAGS="$(ECO_SETUP_REPAIR_FLAGS)" ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+		ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) \
 		$(OPENROAD) -log $(OUT)/logs/8_eco.log flow/eco.tcl
 
 # fill, final database, netlist and DEF

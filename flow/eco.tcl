@@ -238,13 +238,28 @@ proc wire_from_def {net routing} {
   $encoder end
 }
 
+# A held net can stand where a changed net has to pass, and the router cannot move it: on L9's routed
+# lane, 18 changed nets went from 667 markers to 2 shorts on M2 against held nets and stayed there
+# through eleven iterations. A round that ends with markers therefore also routes every held net that
+# a marker names, and the scratch route starts again, for at most ECO_ROUTE_ROUNDS rounds.
+proc marker_net {block name} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map [list "\\" ""] $name]]
+  }
+  return $net
+}
+
 if {[dict size $rerouted] > 0} {
+ for {set round 1} {1} {incr round} {
   write_def $out/8_eco_patch.def
   set route_script $out/8_eco_route.tcl
   set file [open $route_script w]
   puts $file "set patch_def $out/8_eco_patch.def"
   puts $file "set routed_def $out/8_eco_routed.def"
   puts $file "set drc_report $out/reports/8_eco_drc.rpt"
+  puts $file "set marker_file $out/8_eco_markers.txt"
+  puts $file "set iterations $::env(ECO_ROUTE_ITERATIONS)"
   puts $file [list set rerouted [dict keys $rerouted]]
   puts $file {
 source $::env(FLOW_DIR)/platform.tcl
@@ -316,16 +331,63 @@ utl::info FLW 28 "$held nets held as special wires"
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 global_route -allow_congestion
-detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+file delete -force $drc_report
+detailed_route -output_drc $drc_report -droute_end_iter $iterations -verbose 1
 set violations [detailed_route_num_drvs]
-if {$violations > 0} {
-  utl::error FLW 22 "ECO detailed route left $violations violations"
-}
 write_def $routed_def
+# the count of markers, then every net that a marker names, as the report spells it
+set file [open $marker_file w]
+puts $file $violations
+if {$violations > 0} {
+  if {![file exists $drc_report]} {
+    utl::error FLW 32 "$violations markers but no marker report $drc_report"
+  }
+  set report [open $drc_report]
+  foreach line [split [read $report] \n] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source [regexp -all -inline {\S+} $sources] {
+        if {[string match net:* $source]} {
+          puts $file [string range $source 4 end]
+        }
+      }
+    }
+  }
+  close $report
+}
+close $file
 }
   close $file
+  file delete -force $out/8_eco_markers.txt
   exec env CORNER=slow openroad -no_init -no_splash -threads $::env(THREADS) -exit \
-    -log $out/logs/8_eco_route.log $route_script >@ stdout 2>@ stderr
+    -log $out/logs/8_eco_route_$round.log $route_script >@ stdout 2>@ stderr
+  set file [open $out/8_eco_markers.txt]
+  set names [lassign [split [string trim [read $file]] \n] violations]
+  close $file
+  if {![string is integer -strict $violations]} {
+    utl::error FLW 33 "unreadable marker count in $out/8_eco_markers.txt"
+  }
+  if {$violations == 0} {
+    utl::info FLW 31 "ECO detailed route clean in round $round"
+    break
+  }
+  set added 0
+  foreach name [lsort -unique $names] {
+    set net [marker_net $block $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 34 "marker net $name is not in the database"
+    }
+    if {[$net getSigType] in {POWER GROUND} || [dict exists $rerouted [$net getName]]} {
+      continue
+    }
+    destroy_wire $net
+    dict set rerouted [$net getName] $net
+    incr added
+  }
+  if {$round >= $::env(ECO_ROUTE_ROUNDS) || $added == 0} {
+    utl::error FLW 22 "ECO detailed route left $violations violations in round $round"
+  }
+  utl::info FLW 35 "ECO round $round left $violations markers: $added held nets that they name are routed again"
+ }
 
   # wires of the changed nets from the scratch session
   set file [open $out/8_eco_routed.def]
