@@ -71,7 +71,7 @@ $(OUT)/6_cts.odb: $(call stamps,flow/cts.tcl flow/clock_latency.tcl $(LAYOUT_COM
 	CORNERS="$(REPAIR_CORNERS)" $(OPENROAD) -log $(OUT)/logs/6_cts.log flow/cts.tcl
 
 # global route, with repair on routed parasitics
-$(OUT)/7_grt.odb: $(call stamps,flow/grt.tcl $(wildcard flow/$(LEVEL)_grt.tcl) $(LAYOUT_COMMON) $(SDC) $(OUT)/6_cts.odb)
+$(OUT)/7_grt.odb: $(call stamps,flow/grt.tcl $(wildcard flow/$(LEVEL)_grt.tcl flow/$(LEVEL)_grt_balance.tcl) $(LAYOUT_COMMON) $(SDC) $(OUT)/6_cts.odb)
 	CORNERS="$(REPAIR_CORNERS)" $(OPENROAD) -log $(OUT)/logs/7_grt.log flow/grt.tcl
 
 # detailed route

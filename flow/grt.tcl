@@ -28,6 +28,9 @@ if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
 
 # repair with routed parasitics
 estimate_parasitics -global_routing
+if {[file exists $::env(FLOW_DIR)/${design}_grt_balance.tcl]} {
+  source $::env(FLOW_DIR)/${design}_grt_balance.tcl
+}
 repair_design {*}$::env(DESIGN_REPAIR_FLAGS)
 repair_timing -setup -repair_tns 100 {*}$::env(SETUP_REPAIR_FLAGS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)

@@ -598,3 +598,48 @@ markers to 2 in six iterations (667, 82, 50, 5, 5, 2) at a peak of 15.6 GB, agai
 iteration on L6, and then held at two shorts on M2 through its eleventh iteration. The stage was still
 in its later iterations when the records were committed, so it has not been seen to end clean, and the
 final stage still starts from the routed database.
+
+ECO rounds on L9's routed lane
+------------------------------
+
+The ECO stage now routes again every held net that a marker of its scratch route names, and starts the
+scratch route anew, for at most three rounds (``ECO_ROUTE_ROUNDS``, 20 iterations each), since the
+router cannot move a held net (commit 7b5fb23). Run on L9's routed database (``make eco
+LEVEL=vpe_lane THREADS=5``), the repair was the same as before (6 cells added or resized, 8 threshold
+swaps, 18 nets to route). The first round ended with the same 2 shorts on M2; both name held nets, which
+the second round routed with the others, and it ended clean:
+
+::
+
+   [INFO FLW-0021] ECO reroutes 18 nets
+   [INFO FLW-0035] ECO round 1 left 2 markers: 2 held nets that they name are routed again
+   [INFO FLW-0031] ECO detailed route clean in round 2
+   [INFO FLW-0029] wires of 20 changed nets copied from the scratch route
+
+On the ECO database's own extraction, the repair's estimate did not hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - routed database (8_route)
+     - repair's estimate
+     - after the ECO (8_1_eco, extracted)
+   * - setup at SS
+     - -37.2 ps (TNS -0.06 ns)
+     - +11.4 ps
+     - -34.5 ps (TNS -0.11 ns)
+   * - hold at FF
+     - -0.9 ps
+     - +6.9 ps
+     - -5.2 ps
+
+The operand paths of the MAC array that the repair aimed at are met, but the worst setup path is now
+``control/cfg_key[3]_reg`` into ``control/cfg_rdata[26]_reg``, which was -6.5 ps on the routed
+database: its clock arrivals are unchanged (405.1 and 402.7 ps at SS in both), while
+``control/_5878_`` (NAND2x2) takes 143.3 ps against 118.1 ps, its load of 5.6 fF unchanged and its
+output slew 94.4 ps against 79.9 ps. The cause was not traced further; the repair ran with the
+parasitics of every changed net missing (``EST-0027``, wire load models), so its estimate could not see
+what the new wires cost. The worst hold is a scan shift path in the update engine,
+``update/context_rows[0][26]_reg`` to ``update/context_rows[1][148]_reg/SI`` (-5.2 ps). The final stage
+still starts from the routed database, and the pending row for the lane's slack stands.

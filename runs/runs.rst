@@ -537,6 +537,16 @@ on the flow of e0bdf4b.
      - 0 router markers in 6 iterations
      - 18,919 (59%)
      - lane_layout.rst
+   * - L9
+     - 7b5fb23 (ECO stage on L9's routed database)
+     - ECO: repair on extracted parasitics, scratch route in two rounds
+     - -34.5 (estimate +11.4)
+     - -0.112
+     - -5.2 (estimate +6.9)
+     - none
+     - 0 router markers in the second round (2 shorts after the first)
+     - 18,919 (59%)
+     - lane_layout.rst
    * - T15
      - 5d2750b (lane port registers of b99e4a9)
      - scan with repair
@@ -626,4 +636,34 @@ on the flow of e0bdf4b.
      - none after four extra iterations (548,431 um)
      - not run
      - 145,141 um2 with lanes and macros (88%)
+     - top_layout.rst
+   * - T21
+     - 0b72792 (lane views from L9's final database)
+     - floorplan to scan with repair
+     - -54.0 (after scan and repair)
+     - -0.067
+     - not measured
+     - not run
+     - not run
+     - 143,826 um2 with lanes and macros (87%)
+     - top_layout.rst
+   * - T21
+     - 0b72792
+     - clock tree with repair
+     - -86.6 (error-buffer SRAM B write data)
+     - -3.15
+     - -9.7 (7,152 hold buffers)
+     - not run
+     - not run
+     - 144,869 um2 with lanes and macros (88%)
+     - top_layout.rst
+   * - T21
+     - 7b5fb23
+     - global route with the routed clock balance (stopped with EST-0104 after the stage's own route)
+     - -170.7 (before repair, after the balance)
+     - not measured
+     - not measured
+     - not measured
+     - not run
+     - not measured
      - top_layout.rst

@@ -1,0 +1,364 @@
+# clock balance on routed wires
+# The tree stage balances the top's registers against the lanes' with placement estimates, where every
+# clock wire has M5's resistance. On T20's global route the top's registers came out 77 ps after the
+# lanes' (826.7 against about 750 ps at SS) and the ingress's another 63 ps later, so the broadcast
+# bus into the lanes missed by 190.9 ps while the lanes' results into the egress's gates missed by
+# 155.6 ps. The clock is therefore measured on the stage's global route, ahead of repair: the lane pins
+# are brought to the latest one, and the delay between the clock port and the top's tree is taken out
+# or added until the top's registers meet the lanes' again. Clock groups whose paths miss on one side
+# only are then moved by one delay buffer at a time (useful skew). The new buffers are legalised and
+# routed with the repair's. Done ahead of the stage's route instead, with a route of its own, the
+# stage's estimate after its route stopped with EST-0104 (inconsistent parasitics state), with or
+# without the router following the changes incrementally.
+source $::env(FLOW_DIR)/clock_latency.tcl
+set block [ord::get_db_block]
+
+set delay_master [[ord::get_db] findMaster $::env(CTS_DELAY_BUFFER)]
+set step $::env(CTS_DELAY_STEP)
+
+# A buffer that drives new_net from the given net, with the loads moved onto new_net.
+proc insert_clock_buffer {block master name source loads x y} {
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block $name]
+  if {$buffer eq "NULL" || $net eq "NULL"} {
+    utl::error FLW 49 "clock buffer $name exists already"
+  }
+  $net setSigType CLOCK
+  foreach load $loads {
+    $load disconnect
+    $load connect $net
+  }
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# The loads of a delay buffer go back onto its input net, and the buffer and its net are removed.
+proc remove_clock_buffer {buffer} {
+  set source [[$buffer findITerm A] getNet]
+  set net [[$buffer findITerm Y] getNet]
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal]} {
+      $load disconnect
+      $load connect $source
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+}
+
+proc routed_estimate {} {
+  estimate_parasitics -global_routing
+}
+
+# lane pins
+set lanes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $::env(BLOCKS)} {
+    lappend lanes $inst
+  }
+}
+set lane_master [[[lindex $lanes 0] getMaster] getName]
+set latest 0.0
+foreach lane $lanes {
+  set latest [expr {max($latest, [pin_latency [$lane getName]/clk_core])}]
+}
+foreach lane $lanes {
+  set name [$lane getName]
+  set added 0
+  while {$added < 10 && $latest - [pin_latency $name/clk_core] > $step / 2.0} {
+    set pin_net [[$lane findITerm clk_core] getNet]
+    set driver [$pin_net getFirstOutput]
+    lassign [[$driver getInst] getLocation] x y
+    incr added
+    # the new buffer drives the lane's pin net from a net of its own, which the old driver now drives
+    set buffer [odb::dbInst_create $block $delay_master ${name}_routed_delay_$added]
+    set net [odb::dbNet_create $block ${name}_routed_delay_$added]
+    $net setSigType CLOCK
+    $driver disconnect
+    $driver connect $net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $pin_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    routed_estimate
+  }
+  utl::info FLW 46 "$name clock pin [format %.1f [pin_latency $name/clk_core]] ps on routed wires with $added delay buffers, latest pin [format %.1f $latest] ps"
+}
+
+# the top's registers against the lanes'
+set file [open $::env(BUILD)/$lane_master/${lane_master}_slow.latency]
+set lane_latency [string trim [read $file]]
+close $file
+set port_net [[$block findBTerm clk_core] getNet]
+lassign [[$block findBTerm clk_core] getFirstPinLocation] found port_x port_y
+set previous_gap 0.0
+for {set round 0} {$round < 20} {incr round} {
+  set own [mean_register_latency clk_core $lane_master]
+  set pins 0.0
+  foreach lane $lanes {
+    set pins [expr {$pins + [pin_latency [$lane getName]/clk_core]}]
+  }
+  set lanes_mean [expr {$pins / [llength $lanes] + $lane_latency}]
+  set gap [expr {$own - $lanes_mean}]
+  utl::info FLW 47 "routed balance $round: registers [format %.1f $own] ps, lanes [format %.1f $lanes_mean] ps"
+  if {abs($gap) <= $step / 2.0 || $gap * $previous_gap < 0} {
+    break
+  }
+  set previous_gap $gap
+  set chain [lsort -dictionary [lmap inst [$block getInsts] {
+    expr {[string match clk_core_delay_* [$inst getName]] ? [$inst getName] : [continue]}
+  }]]
+  if {$gap > 0 && [llength $chain]} {
+    # the top is late: the buffer of the chain next to the tree goes first
+    remove_clock_buffer [$block findInst [lindex $chain 0]]
+  } elseif {$gap > 0} {
+    # the top is late with no chain left: the lanes' gates are delayed
+    set gate_clocks {}
+    foreach load [$port_net getITerms] {
+      if {[$load isInputSignal] && [string match ICG* [[[$load getInst] getMaster] getName]]
+          && [string match *u_gate.u_cell [[$load getInst] getName]]} {
+        lappend gate_clocks $load
+      }
+    }
+    insert_clock_buffer $block $delay_master lane_gates_routed_delay_$round $port_net $gate_clocks \
+      $port_x [expr {$port_y + [ord::microns_to_dbu 3.0]}]
+  } else {
+    # the top is early: a buffer goes between the port and the top's tree
+    set tree_loads {}
+    foreach load [$port_net getITerms] {
+      set load_master [[[$load getInst] getMaster] getName]
+      if {[$load isInputSignal] && ![string match ICG* $load_master] && ![string match DFFLQN* $load_master]} {
+        lappend tree_loads $load
+      }
+    }
+    insert_clock_buffer $block $delay_master clk_core_routed_delay_$round $port_net $tree_loads \
+      $port_x [expr {$port_y + [ord::microns_to_dbu 2.0]}]
+  }
+  routed_estimate
+}
+
+# useful skew
+# A clock group is a leaf net that drives only registers, or a clock gate with every register below
+# it. The tree builder's dummy loads (clkload*) on a clock net are no sinks here. Where the paths
+# that a group captures miss and those it launches have at least four delay steps more slack, the
+# group gets one more delay buffer; in the opposite case it loses the last delay buffer of the tree
+# stage, where it has one. A clock gate counts its enable as a capture, and a gate whose enable
+# misses first takes the delay buffers that every leaf below it has in common ahead of itself: the
+# tree stage's hoist skips a gate whose branch holds a dummy load, and on T20 such a gate of the
+# egress was clocked 230 ps ahead of its registers, with four delay buffers on each of its leaves.
+# The lanes' gates stay as they are.
+proc pin_slack {pin} {
+  set slack [get_property $pin slack_max]
+  if {![string is double -strict $slack] || $slack > 1e6} {
+    return 1e6
+  }
+  return $slack
+}
+
+proc register_slacks {cell} {
+  set capture 1e6
+  set launch 1e6
+  foreach pin [get_pins -of_objects $cell] {
+    set name [get_property $pin lib_pin_name]
+    if {$name eq "D"} {
+      set capture [expr {min($capture, [pin_slack $pin])}]
+    } elseif {$name in {Q QN}} {
+      set launch [expr {min($launch, [pin_slack $pin])}]
+    }
+  }
+  return [list $capture $launch]
+}
+
+proc is_delay_buffer {inst} {
+  set name [$inst getName]
+  return [expr {[[$inst getMaster] getName] eq $::env(CTS_DELAY_BUFFER)
+    && ([string match *_delay_* $name] || [string match useful_skew_* $name])}]
+}
+
+proc is_dummy_load {inst} {
+  return [string match clkload* [$inst getName]]
+}
+
+# The number of delay buffers in a row that drive a net, each alone on its input net.
+proc delay_chain {net} {
+  set count 0
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_delay_buffer [$driver getInst]]} {
+      return $count
+    }
+    set input [[[$driver getInst] findITerm A] getNet]
+    set loads 0
+    foreach load [$input getITerms] {
+      if {[$load isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads != 1} {
+      return [expr {$count + 1}]
+    }
+    incr count
+    set net $input
+  }
+}
+
+set skew_margin [expr {4.0 * $step}]
+set skew_count 0
+set gate_hoists 0
+for {set pass 1} {$pass <= 5} {incr pass} {
+  sta::worst_slack_cmd max
+  # registers by leaf net
+  set cells [dict create]
+  set leaf_cells [dict create]
+  foreach cell [all_registers -clock clk_core -cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+      continue
+    }
+    dict set cells [$inst getName] $cell
+    dict lappend leaf_cells [[$clock getNet] getName] $cell
+  }
+  set gate_cells [dict create]
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    dict set gate_cells [[sta::sta_to_db_inst $cell] getName] $cell
+  }
+  set added 0
+  set removed 0
+  set hoisted 0
+  # clock gates
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]] || [string match *u_gate.u_cell [$gate getName]]} {
+      continue
+    }
+    set clock_term [$gate findITerm CLK]
+    set gclk [[$gate findITerm GCLK] getNet]
+    if {[$clock_term getNet] eq "NULL" || $gclk eq "NULL"} {
+      continue
+    }
+    set members {}
+    set leaf_nets {}
+    set pure 1
+    set pending [list $gclk]
+    while {[llength $pending] && $pure} {
+      set pending [lassign $pending net]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set leaf 0
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set inst [$load getInst]
+        if {[is_dummy_load $inst]} {
+          continue
+        } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+          lappend pending [[$inst findITerm Y] getNet]
+        } elseif {[dict exists $cells [$inst getName]]} {
+          lappend members [dict get $cells [$inst getName]]
+          set leaf 1
+        } else {
+          set pure 0
+        }
+      }
+      if {$leaf} {
+        lappend leaf_nets $net
+      }
+    }
+    if {!$pure || ![llength $members]} {
+      continue
+    }
+    set enable [pin_slack [get_pins -of_objects [dict get $gate_cells [$gate getName]] -filter "lib_pin_name == ENA"]]
+    set capture $enable
+    set launch 1e6
+    foreach cell $members {
+      lassign [register_slacks $cell] c l
+      set capture [expr {min($capture, $c)}]
+      set launch [expr {min($launch, $l)}]
+    }
+    lassign [$gate getLocation] x y
+    if {$enable < 0} {
+      set common 1000
+      foreach net $leaf_nets {
+        set common [expr {min($common, [delay_chain $net])}]
+      }
+      if {$common > 0} {
+        foreach net $leaf_nets {
+          for {set index 0} {$index < $common} {incr index} {
+            set driver [[$net getFirstOutput] getInst]
+            set input [[$driver findITerm A] getNet]
+            remove_clock_buffer $driver
+            set net $input
+          }
+        }
+        for {set index 0} {$index < $common} {incr index} {
+          insert_clock_buffer $block $delay_master useful_skew_[incr skew_count] [$clock_term getNet] \
+            [list $clock_term] $x $y
+        }
+        incr hoisted $common
+        continue
+      }
+    }
+    set clock_driver [[$clock_term getNet] getFirstOutput]
+    if {$capture < 0 && $launch - $capture > $skew_margin} {
+      insert_clock_buffer $block $delay_master useful_skew_[incr skew_count] [$clock_term getNet] \
+        [list $clock_term] $x $y
+      incr added
+    } elseif {$launch < 0 && $capture - $launch > $skew_margin && $clock_driver ne "NULL"
+              && [is_delay_buffer [$clock_driver getInst]]
+              && [llength [lmap load [[$clock_term getNet] getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]] == 1} {
+      remove_clock_buffer [$clock_driver getInst]
+      incr removed
+    }
+  }
+  # leaf nets
+  dict for {net_name members} $leaf_cells {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set pure 1
+    set loads {}
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      lappend loads $load
+      if {![dict exists $cells [[$load getInst] getName]] && ![is_dummy_load [$load getInst]]} {
+        set pure 0
+      }
+    }
+    if {!$pure || [llength $members] != [llength [lmap load $loads {expr {[is_dummy_load [$load getInst]] ? [continue] : $load}}]]} {
+      continue
+    }
+    set capture 1e6
+    set launch 1e6
+    foreach cell $members {
+      lassign [register_slacks $cell] c l
+      set capture [expr {min($capture, $c)}]
+      set launch [expr {min($launch, $l)}]
+    }
+    if {$capture < 0 && $launch - $capture > $skew_margin} {
+      lassign [[$driver getInst] getLocation] x y
+      insert_clock_buffer $block $delay_master useful_skew_[incr skew_count] $net $loads $x $y
+      incr added
+    } elseif {$launch < 0 && $capture - $launch > $skew_margin && [is_delay_buffer [$driver getInst]]} {
+      remove_clock_buffer [$driver getInst]
+      incr removed
+    }
+  }
+  routed_estimate
+  incr gate_hoists $hoisted
+  utl::info FLW 48 "useful skew pass $pass: $hoisted delay buffers moved ahead of clock gates, $added added, $removed removed, setup [format %.1f [worst_slack -max]] ps"
+  if {$added + $removed + $hoisted == 0} {
+    break
+  }
+}
