@@ -7,9 +7,7 @@
 # are brought to the latest one, and the delay between the clock port and the top's tree is taken out
 # or added until the top's registers meet the lanes' again. Clock groups whose paths miss on one side
 # only are then moved by one delay buffer at a time (useful skew). The new buffers are legalised and
-# routed with the repair's. Done ahead of the stage's route instead, with a route of its own, the
-# stage's estimate after its route stopped with EST-0104 (inconsistent parasitics state), with or
-# without the router following the changes incrementally.
+# routed with the repair's.
 source $::env(FLOW_DIR)/clock_latency.tcl
 set block [ord::get_db_block]
 
@@ -49,7 +47,10 @@ proc remove_clock_buffer {buffer} {
   odb::dbNet_destroy $net
 }
 
+# The estimate goes through placement parasitics first: after the step's own changes to the netlist,
+# the repair that follows stopped with EST-0104 unless the estimate had been reset that way.
 proc routed_estimate {} {
+  estimate_parasitics -placement
   estimate_parasitics -global_routing
 }
 
@@ -172,10 +173,13 @@ proc register_slacks {cell} {
   return [list $capture $launch]
 }
 
+# Only the tree stage's delay buffers are taken out. A buffer that this step added stays: with one of
+# them removed again in a later pass, the repair that follows crashed in the router's pin access
+# (signal 11 under GlobalRouter::addDirtyNet), which still held the removed instance.
 proc is_delay_buffer {inst} {
   set name [$inst getName]
   return [expr {[[$inst getMaster] getName] eq $::env(CTS_DELAY_BUFFER)
-    && ([string match *_delay_* $name] || [string match useful_skew_* $name])}]
+    && [string match *_delay_* $name] && ![string match *_routed_delay_* $name]}]
 }
 
 proc is_dummy_load {inst} {
@@ -362,3 +366,4 @@ for {set pass 1} {$pass <= 5} {incr pass} {
     break
   }
 }
+routed_estimate
