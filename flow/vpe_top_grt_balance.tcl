@@ -8,6 +8,13 @@
 # or added until the top's registers meet the lanes' again. Clock groups whose paths miss on one side
 # only are then moved by one delay buffer at a time (useful skew). The new buffers are legalised and
 # routed with the repair's.
+# The step is off unless GRT_CLOCK_BALANCE is 1 in the environment: in runs T21's fourth and fifth
+# attempts the repair that follows it crashed (signal 11 under GlobalRouter::addDirtyNet, in the
+# router's pin access for the repair's incremental route), and the cause is not found yet.
+if {![info exists ::env(GRT_CLOCK_BALANCE)] || $::env(GRT_CLOCK_BALANCE) ne "1"} {
+  return
+}
+
 source $::env(FLOW_DIR)/clock_latency.tcl
 set block [ord::get_db_block]
 

@@ -659,7 +659,7 @@ on the flow of e0bdf4b.
      - top_layout.rst
    * - T21
      - 7b5fb23
-     - global route with the routed clock balance (stopped with EST-0104 after the stage's own route)
+     - global route with the routed clock balance, five attempts (EST-0104 three times, then a crash in repair twice)
      - -170.7 (before repair, after the balance)
      - not measured
      - not measured
