@@ -6,7 +6,7 @@ Clinker-VPE is a G.fast vectoring engine for one quarter of the band: 4 lines by
 
 <img src="runs/vpe_lane_l9_final.png" width="300" alt="vpe_lane routed and filled (run L9), banks in the north row, ports on the south edge">
 
-The design is not signed off. The RTL was frozen at commit 981a9be, and one change has followed with a reason from a run report: a register at the lane's reset pin, with one stage less in the top's reset pipeline (c9933e3, from run T11's report), which lane runs L7 to L9 have built from synthesis. Placed timing at SS, with scan flops, clock gates, the 5% derate and the locked uncertainty, is within the 45 ps allowance at both levels: the lane has +25.0 ps (run L6) and the top -15.2 ps (run T11) and -32.7 ps (run T14). The lane on the present RTL (run L9, commit 812f37e) is routed with no router marker, filled and streamed to GDS. Its whole `signoff run` passed 23 checks and ended SIGNOFF FAIL on one item only: no pin breaks the slew limit any more, so the pending row for electrical had nothing under it, and that row has since been removed. Size, rtl and slack (setup -37.2 ps at SS on 6 endpoints, hold -0.9 ps at FF on one) are open on their pending rows. The top's global route has no overflow (runs T14 and T20); its setup after global route misses by 190.9 ps (T20, 70cd6b5; T14: 224.5 ps), so it is not routed in detail and has no GDS or whole sign-off run. The top's tree stage now buffers the wires to the lanes' clock pins before it balances, delays the lanes nearer the root to the latest lane pin, moves the balance delay of gated branches ahead of their gates, swaps clock gates short of enable time to SLVT and clocks each error-buffer SRAM with the registers that drive it. On T14's scan database the first two took setup after the tree from -183.2 to -101.9 ps and the hold buffers from 6,441 to 2,538, and the SLVT swap took the worst gate enables from about -60 to -28 ps on that result; the first full run with the whole stage (T20, after the placement divergence of T17 to T19 was answered with a slower density penalty growth) gave -149.5 ps after the tree, with the worst path still the BIST write data into error-buffer SRAM B.
+The design is not signed off. The RTL was frozen at commit 981a9be, and one change has followed with a reason from a run report: a register at the lane's reset pin, with one stage less in the top's reset pipeline (c9933e3, from run T11's report), which lane runs L7 to L9 have built from synthesis. Placed timing at SS, with scan flops, clock gates, the 5% derate and the locked uncertainty, is within the 45 ps allowance at both levels: the lane has +25.0 ps (run L6) and the top -15.2 ps (run T11) and -32.7 ps (run T14). The lane on the present RTL (run L9, commit 812f37e) is routed with no router marker, filled and streamed to GDS. Its whole `signoff run` passed 23 checks and ended SIGNOFF FAIL on one item only: no pin breaks the slew limit any more, so the pending row for electrical had nothing under it, and that row has since been removed. Size, rtl and slack (setup -37.2 ps at SS on 6 endpoints, hold -0.9 ps at FF on one) are open on their pending rows. The top's global route has no overflow (runs T14 and T20); its setup after global route misses by 190.9 ps (T20, 70cd6b5; T14: 224.5 ps), so it is not routed in detail and has no GDS or whole sign-off run. Run T21 built the top again with the lane's views from L9's routed database (7b5fb23): setup -54.0 ps after scan and -86.6 ps after the tree (TNS -3.15 ns, hold -9.7 ps), against T20's -67.5 and -149.5 ps. A new step of the global-route stage measures the clock on the routed wires and rebalances it (lanes against the top's registers, delay moved ahead of clock gates, useful skew by one delay buffer at a time); on T20's routed database it took setup from -219.2 to -110.7 ps before repair, but on T21 the repair after it stopped three times with `EST-0104` and then crashed twice in the router's pin access, so the step is off unless `GRT_CLOCK_BALANCE=1` (runs/top_layout.rst, "Probes of T20's global route" and "Run T21"). The top's tree stage now buffers the wires to the lanes' clock pins before it balances, delays the lanes nearer the root to the latest lane pin, moves the balance delay of gated branches ahead of their gates, swaps clock gates short of enable time to SLVT and clocks each error-buffer SRAM with the registers that drive it. On T14's scan database the first two took setup after the tree from -183.2 to -101.9 ps and the hold buffers from 6,441 to 2,538, and the SLVT swap took the worst gate enables from about -60 to -28 ps on that result; the first full run with the whole stage (T20, after the placement divergence of T17 to T19 was answered with a slower density penalty growth) gave -149.5 ps after the tree, with the worst path still the BIST write data into error-buffer SRAM B.
 
 ## Targets and results
 
@@ -27,7 +27,7 @@ Each figure names its run (runs/runs.rst) and the commit of that run. The README
 | lane power and IR drop, sign-off | reported | 20.65 mW at TT on the workload, static drop 0.77 mV (0.11%) over the lane's M6 pins | L9 whole sign-off run, sources of 812f37e |
 | lane setup WNS at placement, with scan | -45 ps or better | +25.0 ps in func and bist (TNS 0), +3,250 ps in shift | L6, 56a70b4 |
 | top setup WNS at placement, with scan | -45 ps or better | func and bist -15.2 ps (TNS -20 ps, T11; -16.8 ps in T12; -32.7 ps in T14; -67.5 ps in T20 at 70cd6b5) at `scan_out[14]`, shift +85.2 ps (T12); T10 -33.7 ps at lane 3's reset pin, T8 -182.3 ps on upd_ready | T11 at 8dda574, T12 at b2122aa, T14 at 4053459, T10 at 56a70b4 |
-| top setup after the tree | met at sign-off | T20, the first full run of the present tree stage: -149.5 ps into error-buffer SRAM B's write data (TNS -6.84 ns), hold -26.8 ps with 7,308 hold buffers. Earlier: -101.9 ps into error-buffer SRAM B's write data (TNS -3.5 ns), hold -17.2 ps with 2,538 hold buffers, with the lane pin balance and the gate delay moved ahead of the gates, on T14's scan database and netlist; T14 itself: -183.2 ps at line 3's egress clock gate enables from `us_out_ready` (TNS -18.4 ns), 6,441 hold buffers | T20 at 70cd6b5; tree probe at 6c53fdd; T14 at 4053459 |
+| top setup after the tree | met at sign-off | T21, with the lane's views from L9's routed database: -86.6 ps into error-buffer SRAM B's write data (TNS -3.15 ns), hold -9.7 ps with 7,152 hold buffers. T20, the first full run of the present tree stage: -149.5 ps into error-buffer SRAM B's write data (TNS -6.84 ns), hold -26.8 ps with 7,308 hold buffers. Earlier: -101.9 ps into error-buffer SRAM B's write data (TNS -3.5 ns), hold -17.2 ps with 2,538 hold buffers, with the lane pin balance and the gate delay moved ahead of the gates, on T14's scan database and netlist; T14 itself: -183.2 ps at line 3's egress clock gate enables from `us_out_ready` (TNS -18.4 ns), 6,441 hold buffers | T21 at 7b5fb23 (flow to the tree of 0b72792); T20 at 70cd6b5; tree probe at 6c53fdd; T14 at 4053459 |
 | top routing overflow | none | no overflow after the first pass of the global route (560,334 um); 40 tracks in 37 cells with 15% of the horizontal tracks kept back | T14 at 4053459 |
 | south channel, busiest cut | 369 wires (specification) | 534 nets along the channel at x = 337 um after scan (T11: 643) | T14, 4053459, `make congestion` |
 | lane utilization | 54% | 59.1% routed and filled | L9 final, own check `check-utilization` |
@@ -71,7 +71,7 @@ The lane's own checks on L9's final database: utilization 59.1% (fails, 54% spec
 Closed: specification, interface and review documents; the whole RTL at full size, frozen at 981a9be, with one change after it for a reason from a run report (c9933e3); the bench (ten runs) with coverage over 90% at both levels; the S4 check, the read-back at the clamps and the lane gate request check, each seen to fail on a planted fault (`signoff` faults); the idle run's check that every lane clock stops and the update slot check, each seen to fail on the mutant it answers, and on their planted faults (`signoff run signoff/vpe_top.toml --only faults` passed all five faults, 2,601 s, on the RTL and bench of c9933e3, which later commits keep); constraints for both levels and all three modes; placed timing within 45 ps at both levels in func, bist and shift (L6, T11, T12 and T14); the lane from synthesis to GDS on the present RTL with its whole sign-off run (L9: no slew pin over the limit, open only on size, rtl and slack); the top's global route without overflow (T14, design review R13); the update bus leaving its send register with no logic after it and the lanes' `upd_ready` registered at the top; the result bus and read data merged in lane order; the lane gate enables registered at the root; the project's own checks (floorplan figures, SLVT share, chains, clock gating, lane gates, flat timing and skew, power ratios, SRAM idle, IR drop, scan shift simulation, four-state simulation), each seen to fail on a bad input.
 
 Open:
-- Top timing. After global route T14 missed setup by 224.5 ps (TNS -35.1 ns) on the broadcast bus from the ingress into lanes 0, 2 and 3 and at lane 2's reset pin (-187.4 ps); repair stopped with `RSZ-0062`; hold was met (+4.4 ps). A probe of T14's global-routed database with placement parasitics put the cause in the clock tree and in single registers that serve the whole 782 um row: the lanes' clock pins spread by 107 ps, the top's registers ended about 40 ps after the lanes' on average, the gated branches' gates were clocked about 250 ps ahead of their registers, and the BIST, update and read-data buses crossed the row in one cycle. The present tree stage answers the first three (setup -101.9 ps after the tree on T14's scan database with the lane pin balance and the gate delay moved ahead of the gates, worst then the BIST write data into error-buffer SRAM B behind 17 hold buffers, which the SRAM clocking now addresses, then lane 3's BIST inputs and the update bus into lane 3). Lane port registers did not answer the fourth (runs T15 and T16, below). The first full run with the new tree stage (T17) and its repeats T18 and T19 diverged in global placement (`GPL-0305`) after the routability step. With the density penalty growing by at most 3% an iteration (70cd6b5), run T20 placed without divergence: -67.5 ps after scan and repair, -149.5 ps after the tree (TNS -6.84 ns, hold -26.8 ps, 7,308 hold buffers), where error-buffer SRAM B is still clocked 90 ps after the memory test register that drives its write data. T20's global route ended without overflow (548,431 um), and after repair on routed parasitics (`RSZ-0062` again) setup was -190.9 ps (TNS -17.5 ns) on the ingress's broadcast bus into lanes 3 and 0, against T14's -224.5 ps, and hold -4.2 ps. The top is therefore not routed in detail and has no GDS or whole sign-off run.
+- Top timing. After global route T14 missed setup by 224.5 ps (TNS -35.1 ns) on the broadcast bus from the ingress into lanes 0, 2 and 3 and at lane 2's reset pin (-187.4 ps); repair stopped with `RSZ-0062`; hold was met (+4.4 ps). A probe of T14's global-routed database with placement parasitics put the cause in the clock tree and in single registers that serve the whole 782 um row: the lanes' clock pins spread by 107 ps, the top's registers ended about 40 ps after the lanes' on average, the gated branches' gates were clocked about 250 ps ahead of their registers, and the BIST, update and read-data buses crossed the row in one cycle. The present tree stage answers the first three (setup -101.9 ps after the tree on T14's scan database with the lane pin balance and the gate delay moved ahead of the gates, worst then the BIST write data into error-buffer SRAM B behind 17 hold buffers, which the SRAM clocking now addresses, then lane 3's BIST inputs and the update bus into lane 3). Lane port registers did not answer the fourth (runs T15 and T16, below). The first full run with the new tree stage (T17) and its repeats T18 and T19 diverged in global placement (`GPL-0305`) after the routability step. With the density penalty growing by at most 3% an iteration (70cd6b5), run T20 placed without divergence: -67.5 ps after scan and repair, -149.5 ps after the tree (TNS -6.84 ns, hold -26.8 ps, 7,308 hold buffers), where error-buffer SRAM B is still clocked 90 ps after the memory test register that drives its write data. T20's global route ended without overflow (548,431 um), and after repair on routed parasitics (`RSZ-0062` again) setup was -190.9 ps (TNS -17.5 ns) on the ingress's broadcast bus into lanes 3 and 0, against T14's -224.5 ps, and hold -4.2 ps. The top is therefore not routed in detail and has no GDS or whole sign-off run. Probes of T20's global route put the 190.9 ps in the clock: routed, the top's registers came 77 ps after the lanes' (826.7 against about 750 ps) and the ingress's another 63 ps later, while the egress's result clock gates, whose enable comes from the lanes, were clocked 230 ps ahead of their registers (the tree stage's hoist skips a gate whose branch holds a dummy load of the tree builder). Taking 71 ps of port delay out moved the miss from the lanes' inputs (-118.4 ps) to those gates (-220.9 ps), so both have to be answered together. The routed clock balance (above) answers both on T20's database (-110.7 ps before repair, TNS -5.1 ns against -24.1 ns), but it is off until the crash in the repair after it is understood. T21 (lane views from the routed lane) reached -86.6 ps after the tree.
 - Lane run L7 (the RTL of c9933e3, with the lane's reset register) is built from synthesis through global route at commit 84e0be3: 93,400 cells, setup -3.2 ps and hold +17.9 ps after the tree with 12,467 hold buffers, setup -1.2 ps and hold -0.3 ps after global route with no overflow, 59% utilization. Run L8 built it again from synthesis at 8b4a819 on a new machine and repeated every stage report of L7 to the last digit through global route. Run L9 built it a third time at 812f37e, repeated L8 through global route, and routed it with no marker in six iterations (1 h 47 min on 12 threads, 542,108 um of wire). Its whole sign-off run is described below.
 - Lane port registers. Runs T15 and T16 tried, for each lane, a copy of the last register of every bus that the top sends to all lanes and registers for the lane's returns (commit b99e4a9). Wherever the copies stood, the row's 450 to 550 um of wire either followed them into the lanes' port budget (T15, -175.6 ps after the tree) or came after the ingress's and the tracking controller's selection logic of about 625 ps ahead of them (T16, -179.0 ps after scan). The change was taken out again (e5f6e8b); a rework needs shorter selection logic ahead of the copies, since the vector latency bound leaves no cycle to add.
 - Top shift mode at FF. Run T12 met shift at placement (+85.2 ps) with the tree for `scan_en`. On T14's global route, a probe in shift mode at SS alone (routed estimates, propagated clocks) gives setup +5.6 ps, on the register handshake bound as in func, and hold +6.2 ps; shift at FF and the routed slews of the `scan_en` tree were not measured.
