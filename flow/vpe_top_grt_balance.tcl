@@ -10,7 +10,9 @@
 # routed with the repair's.
 # The step is off unless GRT_CLOCK_BALANCE is 1 in the environment: in runs T21's fourth and fifth
 # attempts the repair that follows it crashed (signal 11 under GlobalRouter::addDirtyNet, in the
-# router's pin access for the repair's incremental route), and the cause is not found yet.
+# router's pin access for the repair's incremental route), and the cause is not found yet. On T20's
+# global-routed database read from its file, with no pin access in the session, the step and the
+# repair after it ran without a crash.
 if {![info exists ::env(GRT_CLOCK_BALANCE)] || $::env(GRT_CLOCK_BALANCE) ne "1"} {
   return
 }
