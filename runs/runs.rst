@@ -667,3 +667,13 @@ on the flow of e0bdf4b.
      - not run
      - not measured
      - top_layout.rst
+   * - T21
+     - 60f4a64 (the step off)
+     - global route, repair not finished
+     - -232.4 (before repair, lane 3's vec_in_tone[1])
+     - -12.7
+     - not measured
+     - none after five extra iterations (551,824 um)
+     - not run
+     - not measured
+     - top_layout.rst
