@@ -668,7 +668,7 @@ on the flow of e0bdf4b.
      - not measured
      - top_layout.rst
    * - T21
-     - 60f4a64 (the step off)
+     - f05a423 (the step off)
      - global route, repair not finished
      - -232.4 (before repair, lane 3's vec_in_tone[1])
      - -12.7
