@@ -669,9 +669,9 @@ on the flow of e0bdf4b.
      - top_layout.rst
    * - T21
      - f05a423 (the step off)
-     - global route, repair not finished
-     - -232.4 (before repair, lane 3's vec_in_tone[1])
-     - -12.7
+     - global route, setup repair (hold repair not finished)
+     - -232.4 before repair, -133.9 after setup repair (lane 3's bist_valid)
+     - -12.7, -1.78
      - not measured
      - none after five extra iterations (551,824 um)
      - not run

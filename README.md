@@ -6,7 +6,7 @@ Clinker-VPE is a G.fast vectoring engine for one quarter of the band: 4 lines by
 
 <img src="runs/vpe_lane_l9_final.png" width="300" alt="vpe_lane routed and filled (run L9), banks in the north row, ports on the south edge">
 
-The design is not signed off. The RTL was frozen at commit 981a9be, and one change has followed with a reason from a run report: a register at the lane's reset pin, with one stage less in the top's reset pipeline (c9933e3, from run T11's report), which lane runs L7 to L9 have built from synthesis. Placed timing at SS, with scan flops, clock gates, the 5% derate and the locked uncertainty, is within the 45 ps allowance at both levels: the lane has +25.0 ps (run L6) and the top -15.2 ps (run T11) and -32.7 ps (run T14). The lane on the present RTL (run L9, commit 812f37e) is routed with no router marker, filled and streamed to GDS. Its whole `signoff run` passed 23 checks and ended SIGNOFF FAIL on one item only: no pin breaks the slew limit any more, so the pending row for electrical had nothing under it, and that row has since been removed. Size, rtl and slack (setup -37.2 ps at SS on 6 endpoints, hold -0.9 ps at FF on one) are open on their pending rows. The top's global route has no overflow (runs T14 and T20); its setup after global route misses by 190.9 ps (T20, 70cd6b5; T14: 224.5 ps), so it is not routed in detail and has no GDS or whole sign-off run. Run T21 built the top again with the lane's views from L9's routed database (7b5fb23): setup -54.0 ps after scan and -86.6 ps after the tree (TNS -3.15 ns, hold -9.7 ps), against T20's -67.5 and -149.5 ps. A new step of the global-route stage measures the clock on the routed wires and rebalances it (lanes against the top's registers, delay moved ahead of clock gates, useful skew by one delay buffer at a time); on T20's routed database it took setup from -219.2 to -110.7 ps before repair, but on T21 the repair after it stopped three times with `EST-0104` and then crashed twice in the router's pin access, so the step is off unless `GRT_CLOCK_BALANCE=1` (runs/top_layout.rst, "Probes of T20's global route" and "Run T21"). T21's global route with the step off (f05a423) has no overflow (551,824 um) and reads -232.4 ps before repair (T20: -229.7 ps); its repair had not finished when this README was written. The top's tree stage now buffers the wires to the lanes' clock pins before it balances, delays the lanes nearer the root to the latest lane pin, moves the balance delay of gated branches ahead of their gates, swaps clock gates short of enable time to SLVT and clocks each error-buffer SRAM with the registers that drive it. On T14's scan database the first two took setup after the tree from -183.2 to -101.9 ps and the hold buffers from 6,441 to 2,538, and the SLVT swap took the worst gate enables from about -60 to -28 ps on that result; the first full run with the whole stage (T20, after the placement divergence of T17 to T19 was answered with a slower density penalty growth) gave -149.5 ps after the tree, with the worst path still the BIST write data into error-buffer SRAM B.
+The design is not signed off. The RTL was frozen at commit 981a9be, and one change has followed with a reason from a run report: a register at the lane's reset pin, with one stage less in the top's reset pipeline (c9933e3, from run T11's report), which lane runs L7 to L9 have built from synthesis. Placed timing at SS, with scan flops, clock gates, the 5% derate and the locked uncertainty, is within the 45 ps allowance at both levels: the lane has +25.0 ps (run L6) and the top -15.2 ps (run T11) and -32.7 ps (run T14). The lane on the present RTL (run L9, commit 812f37e) is routed with no router marker, filled and streamed to GDS. Its whole `signoff run` passed 23 checks and ended SIGNOFF FAIL on one item only: no pin breaks the slew limit any more, so the pending row for electrical had nothing under it, and that row has since been removed. Size, rtl and slack (setup -37.2 ps at SS on 6 endpoints, hold -0.9 ps at FF on one) are open on their pending rows. The top's global route has no overflow (runs T14 and T20); its setup after global route misses by 190.9 ps (T20, 70cd6b5; T14: 224.5 ps), so it is not routed in detail and has no GDS or whole sign-off run. Run T21 built the top again with the lane's views from L9's routed database (7b5fb23): setup -54.0 ps after scan and -86.6 ps after the tree (TNS -3.15 ns, hold -9.7 ps), against T20's -67.5 and -149.5 ps. A new step of the global-route stage measures the clock on the routed wires and rebalances it (lanes against the top's registers, delay moved ahead of clock gates, useful skew by one delay buffer at a time); on T20's routed database it took setup from -219.2 to -110.7 ps before repair, but on T21 the repair after it stopped three times with `EST-0104` and then crashed twice in the router's pin access, so the step is off unless `GRT_CLOCK_BALANCE=1` (runs/top_layout.rst, "Probes of T20's global route" and "Run T21"). T21's global route with the step off (f05a423) has no overflow (551,824 um) and reads -232.4 ps before repair (T20: -229.7 ps) and -133.9 ps (TNS -1.78 ns) after setup repair, worst at lane 3's `bist_valid` (T20: -145.3 ps, TNS -9.19 ns); its hold repair had not finished when this README was written. The top's tree stage now buffers the wires to the lanes' clock pins before it balances, delays the lanes nearer the root to the latest lane pin, moves the balance delay of gated branches ahead of their gates, swaps clock gates short of enable time to SLVT and clocks each error-buffer SRAM with the registers that drive it. On T14's scan database the first two took setup after the tree from -183.2 to -101.9 ps and the hold buffers from 6,441 to 2,538, and the SLVT swap took the worst gate enables from about -60 to -28 ps on that result; the first full run with the whole stage (T20, after the placement divergence of T17 to T19 was answered with a slower density penalty growth) gave -149.5 ps after the tree, with the worst path still the BIST write data into error-buffer SRAM B.
 
 ## Targets and results
 
