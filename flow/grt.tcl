@@ -11,7 +11,13 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 
 # global route
+# Repair on the routed parasitics follows in a session of its own (grt_repair.tcl), which reads the
+# route back from this stage's database. With the router's pin access in the same session, the top's
+# repair after its routed clock balance crashed (run T21, signal 11 under GlobalRouter::addDirtyNet).
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
+if {[file exists $::env(FLOW_DIR)/${design}_grt_adjust.tcl]} {
+  source $::env(FLOW_DIR)/${design}_grt_adjust.tcl
+}
 if {[file exists $::env(FLOW_DIR)/${design}_grt.tcl]} {
   source $::env(FLOW_DIR)/${design}_grt.tcl
 }
@@ -25,30 +31,5 @@ if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
   write_db $out/7_grt_congested.odb
   utl::error FLW 40 "global route left overflow ([exec grep -c {^violation type} $congestion_report] congested cells)"
 }
+write_db $out/7_1_grt_route.odb
 
-# repair with routed parasitics
-estimate_parasitics -global_routing
-if {[file exists $::env(FLOW_DIR)/${design}_grt_balance.tcl]} {
-  source $::env(FLOW_DIR)/${design}_grt_balance.tcl
-}
-repair_design {*}$::env(DESIGN_REPAIR_FLAGS)
-repair_timing -setup -repair_tns 100 {*}$::env(SETUP_REPAIR_FLAGS)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $out/reports/7_congestion_incremental.rpt
-estimate_parasitics -global_routing
-
-# reports
-utl::redirectFileBegin $out/reports/7_grt.txt
-report_design_area
-report_worst_slack -max
-report_tns
-report_worst_slack -min
-report_tns -min
-report_checks -path_delay max -group_path_count 5
-report_checks -path_delay min -group_path_count 3
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-utl::redirectFileEnd
-
-write_db $out/7_grt.odb

@@ -8,12 +8,11 @@
 # or added until the top's registers meet the lanes' again. Clock groups whose paths miss on one side
 # only are then moved by one delay buffer at a time (useful skew). The new buffers are legalised and
 # routed with the repair's.
-# The step is off unless GRT_CLOCK_BALANCE is 1 in the environment: in runs T21's fourth and fifth
-# attempts the repair that follows it crashed (signal 11 under GlobalRouter::addDirtyNet, in the
-# router's pin access for the repair's incremental route), and the cause is not found yet. On T20's
-# global-routed database read from its file, with no pin access in the session, the step and the
-# repair after it ran without a crash.
-if {![info exists ::env(GRT_CLOCK_BALANCE)] || $::env(GRT_CLOCK_BALANCE) ne "1"} {
+# The step runs in the repair session, which reads the route from its database. In the stage's own
+# session, after the router's pin access, the repair that follows it crashed in run T21 (signal 11
+# under GlobalRouter::addDirtyNet); on T20's global-routed database read from its file, the step and
+# the repair after it ran without a crash. GRT_CLOCK_BALANCE=0 in the environment turns it off.
+if {[info exists ::env(GRT_CLOCK_BALANCE)] && $::env(GRT_CLOCK_BALANCE) eq "0"} {
   return
 }
 
