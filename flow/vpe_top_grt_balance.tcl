@@ -148,6 +148,14 @@ for {set round 0} {$round < 20} {incr round} {
   }
   routed_estimate
 }
+# Port budgets follow the mean clock arrival, which the balance has moved, so the constraints are read
+# again, as after the tree.
+proc read_constraints {} {
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+  routed_estimate
+}
+read_constraints
 
 # useful skew
 # A clock group is a leaf net that drives only registers, or a clock gate with every register below
@@ -159,26 +167,34 @@ for {set round 0} {$round < 20} {incr round} {
 # tree stage's hoist skips a gate whose branch holds a dummy load, and on T20 such a gate of the
 # egress was clocked 230 ps ahead of its registers, with four delay buffers on each of its leaves.
 # The lanes' gates stay as they are.
-proc pin_slack {pin} {
-  set slack [get_property $pin slack_max]
+proc pin_slack {pin {min_max max}} {
+  set slack [get_property $pin slack_$min_max]
   if {![string is double -strict $slack] || $slack > 1e6} {
     return 1e6
   }
   return $slack
 }
 
+# Setup slack at the data input and at the output, and hold slack at the data and scan inputs and at
+# the output, of a register; each over both corners.
 proc register_slacks {cell} {
   set capture 1e6
   set launch 1e6
+  set capture_hold 1e6
+  set launch_hold 1e6
   foreach pin [get_pins -of_objects $cell] {
     set name [get_property $pin lib_pin_name]
     if {$name eq "D"} {
       set capture [expr {min($capture, [pin_slack $pin])}]
+    }
+    if {$name in {D SI}} {
+      set capture_hold [expr {min($capture_hold, [pin_slack $pin min])}]
     } elseif {$name in {Q QN}} {
       set launch [expr {min($launch, [pin_slack $pin])}]
+      set launch_hold [expr {min($launch_hold, [pin_slack $pin min])}]
     }
   }
-  return [list $capture $launch]
+  return [list $capture $launch $capture_hold $launch_hold]
 }
 
 # Only the tree stage's delay buffers are taken out. A buffer that this step added stays: with one of
@@ -218,6 +234,10 @@ proc delay_chain {net} {
 }
 
 set skew_margin [expr {4.0 * $step}]
+# A register group is clocked later only while its inputs' hold slack covers one step and the hold
+# margin, and earlier only while its outputs' does. Without that, on T21's route the step took hold
+# from -61.8 to -185.6 ps (the ingress's lane_hold registers and the egress's read-out registers).
+set hold_need [expr {$step + $::env(HOLD_MARGIN)}]
 set skew_count 0
 set gate_hoists 0
 for {set pass 1} {$pass <= 5} {incr pass} {
@@ -287,10 +307,14 @@ for {set pass 1} {$pass <= 5} {incr pass} {
     set enable [pin_slack [get_pins -of_objects [dict get $gate_cells [$gate getName]] -filter "lib_pin_name == ENA"]]
     set capture $enable
     set launch 1e6
+    set capture_hold [pin_slack [get_pins -of_objects [dict get $gate_cells [$gate getName]] -filter "lib_pin_name == ENA"] min]
+    set launch_hold 1e6
     foreach cell $members {
-      lassign [register_slacks $cell] c l
+      lassign [register_slacks $cell] c l ch lh
       set capture [expr {min($capture, $c)}]
       set launch [expr {min($launch, $l)}]
+      set capture_hold [expr {min($capture_hold, $ch)}]
+      set launch_hold [expr {min($launch_hold, $lh)}]
     }
     lassign [$gate getLocation] x y
     if {$enable < 0} {
@@ -316,11 +340,11 @@ for {set pass 1} {$pass <= 5} {incr pass} {
       }
     }
     set clock_driver [[$clock_term getNet] getFirstOutput]
-    if {$capture < 0 && $launch - $capture > $skew_margin} {
+    if {$capture < 0 && $launch - $capture > $skew_margin && $capture_hold > $hold_need} {
       insert_clock_buffer $block $delay_master useful_skew_[incr skew_count] [$clock_term getNet] \
         [list $clock_term] $x $y
       incr added
-    } elseif {$launch < 0 && $capture - $launch > $skew_margin && $clock_driver ne "NULL"
+    } elseif {$launch < 0 && $capture - $launch > $skew_margin && $launch_hold > $hold_need && $clock_driver ne "NULL"
               && [is_delay_buffer [$clock_driver getInst]]
               && [llength [lmap load [[$clock_term getNet] getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]] == 1} {
       remove_clock_buffer [$clock_driver getInst]
@@ -353,25 +377,30 @@ for {set pass 1} {$pass <= 5} {incr pass} {
     }
     set capture 1e6
     set launch 1e6
+    set capture_hold 1e6
+    set launch_hold 1e6
     foreach cell $members {
-      lassign [register_slacks $cell] c l
+      lassign [register_slacks $cell] c l ch lh
       set capture [expr {min($capture, $c)}]
       set launch [expr {min($launch, $l)}]
+      set capture_hold [expr {min($capture_hold, $ch)}]
+      set launch_hold [expr {min($launch_hold, $lh)}]
     }
-    if {$capture < 0 && $launch - $capture > $skew_margin} {
+    if {$capture < 0 && $launch - $capture > $skew_margin && $capture_hold > $hold_need} {
       lassign [[$driver getInst] getLocation] x y
       insert_clock_buffer $block $delay_master useful_skew_[incr skew_count] $net $loads $x $y
       incr added
-    } elseif {$launch < 0 && $capture - $launch > $skew_margin && [is_delay_buffer [$driver getInst]]} {
+    } elseif {$launch < 0 && $capture - $launch > $skew_margin && $launch_hold > $hold_need
+              && [is_delay_buffer [$driver getInst]]} {
       remove_clock_buffer [$driver getInst]
       incr removed
     }
   }
   routed_estimate
   incr gate_hoists $hoisted
-  utl::info FLW 48 "useful skew pass $pass: $hoisted delay buffers moved ahead of clock gates, $added added, $removed removed, setup [format %.1f [worst_slack -max]] ps"
+  utl::info FLW 48 "useful skew pass $pass: $hoisted delay buffers moved ahead of clock gates, $added added, $removed removed, setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
   if {$added + $removed + $hoisted == 0} {
     break
   }
 }
-routed_estimate
+read_constraints
