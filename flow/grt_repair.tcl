@@ -16,6 +16,10 @@ if {[file exists $::env(FLOW_DIR)/${design}_grt_adjust.tcl]} {
   source $::env(FLOW_DIR)/${design}_grt_adjust.tcl
 }
 
+# The router follows every change from here on, so that the estimates of repair see the changed nets
+# routed and the incremental route at the end routes them. Started after the repair instead, it left
+# the repair's new nets without routes (EST-0026 on 586 pins in run T22).
+global_route -start_incremental
 estimate_parasitics -global_routing
 if {[file exists $::env(FLOW_DIR)/${design}_grt_balance.tcl]} {
   source $::env(FLOW_DIR)/${design}_grt_balance.tcl
@@ -23,7 +27,6 @@ if {[file exists $::env(FLOW_DIR)/${design}_grt_balance.tcl]} {
 repair_design {*}$::env(DESIGN_REPAIR_FLAGS)
 repair_timing -setup -repair_tns 100 {*}$::env(SETUP_REPAIR_FLAGS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/7_congestion_incremental.rpt
 estimate_parasitics -global_routing
