@@ -70,11 +70,12 @@ $(OUT)/5_scan.odb: $(call stamps,flow/scan.tcl $(wildcard flow/$(LEVEL)_scan.tcl
 $(OUT)/6_cts.odb: $(call stamps,flow/cts.tcl flow/clock_latency.tcl $(LAYOUT_COMMON) $(SDC) $(OUT)/5_scan.odb $(BLOCK_VIEWS))
 	CORNERS="$(REPAIR_CORNERS)" $(OPENROAD) -log $(OUT)/logs/6_cts.log flow/cts.tcl
 
-# global route, then repair on routed parasitics in a session of its own
-GRT_HOOKS = $(wildcard flow/$(LEVEL)_grt_adjust.tcl flow/$(LEVEL)_grt.tcl)
-$(OUT)/7_1_grt_route.odb: $(call stamps,flow/grt.tcl $(GRT_HOOKS) $(LAYOUT_COMMON) $(SDC) $(OUT)/6_cts.odb)
-	$(OPENROAD) -log $(OUT)/logs/7_1_grt_route.log flow/grt.tcl
-$(OUT)/7_grt.odb: $(call stamps,flow/grt_repair.tcl $(wildcard flow/$(LEVEL)_grt_adjust.tcl flow/$(LEVEL)_grt_balance.tcl) \
+# global route and the level's clock balance on it, then a new global route and repair on its
+# parasitics, in a session of its own
+GRT_HOOKS = $(wildcard flow/$(LEVEL)_grt_adjust.tcl flow/$(LEVEL)_grt.tcl flow/$(LEVEL)_grt_balance.tcl)
+$(OUT)/7_1_grt_route.odb: $(call stamps,flow/grt.tcl flow/grt_route.tcl $(GRT_HOOKS) $(LAYOUT_COMMON) $(SDC) $(OUT)/6_cts.odb)
+	CORNERS="$(REPAIR_CORNERS)" $(OPENROAD) -log $(OUT)/logs/7_1_grt_route.log flow/grt.tcl
+$(OUT)/7_grt.odb: $(call stamps,flow/grt_repair.tcl flow/grt_route.tcl $(wildcard flow/$(LEVEL)_grt_adjust.tcl) \
 		$(LAYOUT_COMMON) $(SDC) $(OUT)/7_1_grt_route.odb)
 	CORNERS="$(REPAIR_CORNERS)" $(OPENROAD) -log $(OUT)/logs/7_grt.log flow/grt_repair.tcl
 

@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/platform.tcl
 
-# repair on the parasitics of the global route, read back from the route's database
+# global route of the balanced design, and repair on its parasitics
 read_db $out/7_1_grt_route.odb
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
@@ -10,23 +10,13 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
-# the route's layer adjustments, for the incremental route after repair
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
-if {[file exists $::env(FLOW_DIR)/${design}_grt_adjust.tcl]} {
-  source $::env(FLOW_DIR)/${design}_grt_adjust.tcl
-}
+source $::env(FLOW_DIR)/grt_route.tcl
 
-# The router follows every change from here on, so that the estimates of repair see the changed nets
-# routed and the incremental route at the end routes them. Started after the repair instead, it left
-# the repair's new nets without routes (EST-0026 on 586 pins in run T22).
-global_route -start_incremental
 estimate_parasitics -global_routing
-if {[file exists $::env(FLOW_DIR)/${design}_grt_balance.tcl]} {
-  source $::env(FLOW_DIR)/${design}_grt_balance.tcl
-}
 repair_design {*}$::env(DESIGN_REPAIR_FLAGS)
 repair_timing -setup -repair_tns 100 {*}$::env(SETUP_REPAIR_FLAGS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/7_congestion_incremental.rpt
 estimate_parasitics -global_routing

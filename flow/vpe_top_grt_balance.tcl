@@ -8,10 +8,8 @@
 # or added until the top's registers meet the lanes' again. Clock groups whose paths miss on one side
 # only are then moved by one delay buffer at a time (useful skew). The new buffers are legalised and
 # routed with the repair's.
-# The step runs in the repair session, which reads the route from its database. In the stage's own
-# session, after the router's pin access, the repair that follows it crashed in run T21 (signal 11
-# under GlobalRouter::addDirtyNet); on T20's global-routed database read from its file, the step and
-# the repair after it ran without a crash. GRT_CLOCK_BALANCE=0 in the environment turns it off.
+# The step runs on the stage's first global route, and the repair stage routes the balanced design
+# again before it repairs it. GRT_CLOCK_BALANCE=0 in the environment turns it off.
 if {[info exists ::env(GRT_CLOCK_BALANCE)] && $::env(GRT_CLOCK_BALANCE) eq "0"} {
   return
 }
