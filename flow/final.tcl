@@ -8,6 +8,25 @@ filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L
 global_connect
 check_placement
 
+# names
+# A module's nets and instances share one name space in Verilog, so a net that carries the name of an
+# instance (the delay and scan enable buffers that the flow adds drive nets of their own name) is
+# renamed before the netlist is written.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    set new_name ${name}_net
+    while {[$block findNet $new_name] ne "NULL"} {
+      append new_name _
+    }
+    $net rename $new_name
+    incr renamed
+  }
+}
+utl::info FLW 50 "$renamed nets renamed apart from instances of the same name"
+
 write_db $out/9_final.odb
 write_def $out/9_final.def
 write_verilog -remove_cells {TAPCELL* FILLER*} $out/9_final.v
