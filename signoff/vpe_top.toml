@@ -46,6 +46,36 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and the top's own chains are added by the flow after synthesis"
 
+# clock-domain crossings: the register port's four-phase handshake, both resets and the core-in-reset
+# status bit (architecture, clocks and resets)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.xreq_reg", "u_regs.xack_reg", "u_regs.xidle_reg", "core_rst_n_reg"]
+reason = "request, acknowledge, idle and core-in-reset levels, each into a two-flop synchronizer of the other domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_reg_n"]
+to = ["u_clkrst.reg_sync_n_reg", "u_clkrst.u_reg_sync.meta_reg"]
+reason = "register reset, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_clkrst.core_sync_n_reg", "u_clkrst.u_core_sync.meta_reg"]
+reason = "core reset, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.xaddr[*]_reg", "u_regport.xwdata[*]_reg", "u_regport.xwrite_reg"]
+reason = "address, data and direction are held while the request is high; the core side takes them after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.xrdata[*]_reg"]
+to = ["reg_rdata[*]_reg"]
+reason = "read data is held while the acknowledge is high; the register side takes it after its synchronized acknowledge"
+
 [power]
 workload = "test=workload"
 
