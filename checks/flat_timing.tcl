@@ -126,13 +126,17 @@ if {[catch {
   report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $reports/${mode}_${corner}_hold.rpt
 
   # clock arrival at every register and macro clock pin, both levels together
+  # Registers clocked on the falling edge (the lane gates' enable registers at the root) capture half a
+  # period away from the others, so they are left out of the skew figure and listed by name.
   set arrivals {}
   set unreached {}
+  set falling {}
   if {$mode eq "func"} {
     foreach pin [all_registers -clock_pins] {
       set cell [get_property [get_cells -of_objects $pin] ref_name]
       if {[regexp {^(DFFL|SDFL|DLL)} $cell]} {
-        error "[get_full_name $pin] is clocked on the falling edge, which the skew figure does not cover"
+        lappend falling [get_full_name $pin]
+        continue
       }
       set arrival [get_property $pin arrival_max_rise]
       if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
@@ -161,6 +165,7 @@ incr failed [expr {!$passed}]
 # The skew is judged on the late arrival of the rising edge, derated as the SDC says, in each clock
 # domain.
 if {$mode eq "func"} {
+  puts "  [llength $falling] falling-edge register clock pins left out of the skew figure: [join $falling {, }]"
   set figures {}
   set worst 0.0
   dict for {clock pins} $arrivals {

@@ -677,3 +677,33 @@ on the flow of e0bdf4b.
      - not run
      - not measured
      - top_layout.rst
+   * - T22
+     - a4146ee to 7aabdb6 (T21's tree database)
+     - global route, six attempts at the routed clock balance with repair (a to f; stopped, or GRT-0183)
+     - -86.4 after setup repair (a, hold -185.6); -115.4 (b to d); -118.5 (e)
+     - -0.13 (a), -0.45 (c), -0.29 (e)
+     - -185.6 (a), -95.5 (b to d) before hold repair
+     - none (551,824 um)
+     - not run
+     - not measured
+     - top_layout.rst
+   * - T22
+     - 68c6cfe
+     - global route, balance, new global route and repair (h)
+     - -118.2 (ingress vec_first into lane 3)
+     - -4.72
+     - -0.08 (1,674 hold buffers)
+     - none (551,608 um)
+     - not run
+     - 145,033 um2 with lanes and macros (88%)
+     - top_layout.rst
+   * - T22
+     - 68c6cfe (final stage of 5a96006)
+     - detailed route, fill, GDS (flow's extraction at SS)
+     - -247.2 (-211.5 before the nets were renamed)
+     - -23.5
+     - -21.0 at SS
+     - none
+     - 0 router markers in 8 iterations
+     - 145,033 um2 (88%)
+     - top_layout.rst
