@@ -48,7 +48,7 @@ Each figure names its run (runs/runs.rst) and the commit of that run. The README
 | coverage | 90% of lines and branches | top 99.86% and 99.83%, lane 100% and 100% | the same runs on the RTL of c9933e3 with the present bench |
 | four-state simulation | no control output unknown after reset | passes | `make xcheck`, CI |
 
-Not measured yet: flat timing in shift and bist and at FF on final netlists (func at SS only, below), and power and IR drop of the whole engine in the project's own checks on final databases (sign-off's power and ir checks passed on T22).
+Not measured yet: flat timing in shift and bist on final netlists (func at SS and FF only, below), and power and IR drop of the whole engine in the project's own checks on final databases (sign-off's power and ir checks passed on T22).
 
 ## Whole sign-off run of the lane
 
@@ -84,7 +84,7 @@ The top's first whole run (`signoff run signoff/vpe_top.toml -j 10 --record`) ra
 | clocks | fail (no pending row at the start; `vpe_top:clocks` added) | the clock port drives the four lane gates' falling-edge enable registers directly, as the architecture places them; port register skew 170.8 ps at SS against 44.5 ps; clock slew over 60 ps at 436 of 5,426 pins at TT (worst 155.2 ps) |
 | drc, mutants, faults | not finished when this README was written | |
 
-The project's own checks on T22's final database: channels 12.0 um, aspect 3.60, four lane gates within 4.5 um of `clk_core`, SLVT 3.1% of cells, chains of at most 460 flops, and the scan shift simulation of the final netlists passes (96 chains, 42,028 flops); clock gating of the top's own flops is 91.7% (4,975 of 5,426) against 92% and fails. Flat timing of both levels' final netlists and sign-off's parasitics, func at SS (`make check-flat-timing CHECK_MODES=func`): setup -474.0 ps (TNS -46.0 ns), hold -30.2 ps (TNS -0.20 ns), and clock skew across the hierarchy 318.8 ps in `clk_core` (earliest 577.1 ps at the egress's write pointer, latest 895.9 ps at an SRAM of lane 0; the lanes' registers span 629.1 to 895.9 ps and the top's 577.1 to 894.2 ps) against 100 ps, and 18.1 ps in `clk_reg`; both fail. The four falling-edge enable registers of the lane gates are left out of the skew figure and named in its output; the check stopped on them before (it had never run on a final top), and its bad-input test was not run again after that change. The FF corner and the shift and bist modes of the flat check were not run.
+The project's own checks on T22's final database: channels 12.0 um, aspect 3.60, four lane gates within 4.5 um of `clk_core`, SLVT 3.1% of cells, chains of at most 460 flops, and the scan shift simulation of the final netlists passes (96 chains, 42,028 flops); clock gating of the top's own flops is 91.7% (4,975 of 5,426) against 92% and fails. Flat timing of both levels' final netlists and sign-off's parasitics, func at SS (`make check-flat-timing CHECK_MODES=func`): setup -474.0 ps (TNS -46.0 ns), hold -30.2 ps (TNS -0.20 ns), and clock skew across the hierarchy 318.8 ps in `clk_core` (earliest 577.1 ps at the egress's write pointer, latest 895.9 ps at an SRAM of lane 0; the lanes' registers span 629.1 to 895.9 ps and the top's 577.1 to 894.2 ps) against 100 ps, and 18.1 ps in `clk_reg`; both fail. At FF: setup -72.3 ps (TNS -0.11 ns), hold -30.1 ps (TNS -3.42 ns), skew 244.9 ps in `clk_core` (earliest at `cfg_ready_q[0]_reg`, latest at error-buffer SRAM A) and 13.3 ps in `clk_reg`; both fail. The four falling-edge enable registers of the lane gates are left out of the skew figure and named in its output; the check stopped on them before (it had never run on a final top). After that change its bad-input test (`make check-flat-timing-fault`) passed again: the check fails with missing files, and with the bad constraints (500 ps core period, late lane clock) it reads setup -863.0 ps and skew 544.6 ps. The shift and bist modes of the flat check were not run.
 
 ## Open and closed
 
