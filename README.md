@@ -6,7 +6,7 @@ Clinker-VPE is a G.fast vectoring engine for one quarter of the band: 4 lines by
 
 <img src="runs/vpe_lane_l9_final.png" width="300" alt="vpe_lane routed and filled (run L9), banks in the north row, ports on the south edge">
 
-The design is not signed off. The RTL was frozen at commit 981a9be, and one change has followed with a reason from a run report: a register at the lane's reset pin, with one stage less in the top's reset pipeline (c9933e3, from run T11's report), which lane runs L7 to L9 have built from synthesis. Placed timing at SS, with scan flops, clock gates, the 5% derate and the locked uncertainty, is within the 45 ps allowance at both levels: the lane has +25.0 ps (run L6) and the top -15.2 ps (run T11) and -32.7 ps (run T14). The lane on the present RTL (run L9, commit 812f37e) is routed with no router marker, filled, streamed to GDS and judged by a whole `signoff run`, open on size, rtl and slack (setup -37.2 ps at SS on 6 endpoints, hold -0.9 ps at FF on one). The top now has its first complete pass (run T22: T21's tree database, the global route stage of 68c6cfe, the final stage of 5a96006, sign-off configuration of c868f65): its global route stage routes, rebalances the clock on that route (lanes against the top's registers, delay moved ahead of clock gates, useful skew within the hold slack), routes the balanced design again and repairs it, which gave setup -118.2 ps (TNS -4.72 ns) and hold -0.08 ps with no overflow. After three runs (T14, T20, T21) and the attempts of T22 had not brought the top's timing at global route closer than that, the top was routed in detail with the miss, to complete the pass: no router marker, fill, and a GDS with the lanes' layout. Extracted, its setup is -247.2 ps at SS (TNS -23.6 ns), on the broadcast bus from the ingress into the lanes and on the lanes' result nets, which cross the 782 um row in one cycle and extract slower than their global-route estimate. Its first whole `signoff run` is described below; it is open on slack, electrical and clocks, which are listed in `signoff/pending` (runs/top_layout.rst, "Run T22").
+The design is not signed off. The RTL was frozen at commit 981a9be, and one change has followed with a reason from a run report: a register at the lane's reset pin, with one stage less in the top's reset pipeline (c9933e3, from run T11's report), which lane runs L7 to L9 have built from synthesis. Placed timing at SS, with scan flops, clock gates, the 5% derate and the locked uncertainty, is within the 45 ps allowance at both levels: the lane has +25.0 ps (run L6) and the top -15.2 ps (run T11) and -32.7 ps (run T14). The lane on the present RTL (run L9, commit 812f37e) is routed with no router marker, filled, streamed to GDS and judged by a whole `signoff run`, open on size, rtl and slack (setup -37.2 ps at SS on 6 endpoints, hold -0.9 ps at FF on one). The top now has its first complete pass (run T22: T21's tree database, the global route stage of 68c6cfe, the final stage of 5a96006, sign-off configuration of c868f65): its global route stage routes, rebalances the clock on that route (lanes against the top's registers, delay moved ahead of clock gates, useful skew within the hold slack), routes the balanced design again and repairs it, which gave setup -118.2 ps (TNS -4.72 ns) and hold -0.08 ps with no overflow. After three runs (T14, T20, T21) and the attempts of T22 had not brought the top's timing at global route closer than that, the top was routed in detail with the miss, to complete the pass: no router marker, fill, and a GDS with the lanes' layout. Extracted, its setup is -247.2 ps at SS (TNS -23.6 ns), on the broadcast bus from the ingress into the lanes and on the lanes' result nets, which cross the 782 um row in one cycle and extract slower than their global-route estimate. Its first whole `signoff run` ended SIGNOFF FAIL (25 checks pass, drc and lvs among them); slack, electrical, clocks and levels miss, and each is listed in `signoff/pending` (runs/top_layout.rst, "Run T22").
 
 ## Targets and results
 
@@ -72,17 +72,19 @@ The lane's own checks on L9's final database: utilization 59.1% (fails, 54% spec
 
 ## Whole sign-off run of the top
 
-The top's first whole run (`signoff run signoff/vpe_top.toml -j 10 --record`) ran on T22's routed, filled top (global route stage of 68c6cfe, final stage of 5a96006) with the lane views and GDS of L9, with the configuration of c868f65, which lists the register port's clock-domain crossings. It started at the same time as the project's flat timing check and was still running when this README was written; its remaining checks are named below.
+The top's first whole run (`signoff run signoff/vpe_top.toml -j 10 --record`) ran on T22's routed, filled top (global route stage of 68c6cfe, final stage of 5a96006) with the lane views and GDS of L9, with the configuration of c868f65, which lists the register port's clock-domain crossings. It took 131 minutes beside the project's flat timing checks and ended SIGNOFF FAIL: 25 checks passed; routing, clocks, electrical and levels failed, slack is open. runs/signoff.csv holds its figures.
 
 | check | result | figure |
 |---|---|---|
-| lock, size, design, structure, equiv, crossings, grid, placement, parasitics, corners, macros, power, lvs, exceptions, constrained, sdc, ir, rtl | pass | size counts the top's own cells only; crossings 11 of 11 with the handshake's synchronizers, both resets and the held data; lvs traces the GDS's metal to the cells' pins (the kit has no deck) and the lanes to their pins |
-| bench, coverage, gatesim | pass | 14 bench items, 5 coverage items, 20 gate-level items |
+| lock, size, design, structure, equiv, crossings, grid, placement, parasitics, corners, macros, power, lvs, exceptions, constrained, sdc, ir, rtl, goals | pass | size counts the top's own cells only; crossings 11 of 11 with the handshake's synchronizers, both resets and the held data; lvs traces the GDS's metal to the cells' pins (the kit has no deck) and the lanes to their pins |
+| bench, coverage, gatesim, mutants, faults | pass | 14 bench items, 5 coverage items, 20 gate-level items; mutants 2 of 2 items; 5 of 5 planted faults fail their named tests |
+| drc | pass | the kit's deck on 348 of the die's 1,738 windows, 0 violations (218,522 markers in 16 rules that stock blocks break too are not judged) |
 | routing | fail (stale pending row, removed) | nothing failed under `vpe_top:routing`, so the row was removed after the run |
 | slack | open (pending) | setup -247.2 ps at SS in func and bist (452 of 11,842 endpoints, TNS -23.6 ns), from `u_ingress/vec_first_reg` into lane 3's `vec_in_first`; TT -42.6 ps on 2 endpoints; hold -21.0 ps at SS, -10.3 ps at TT, -22.5 ps at FF (85 endpoints, TNS -0.45 ns); `scan_out[11]` misses its output budget by 1.3 ps |
 | electrical | fail (no pending row at the start; `vpe_top:electrical` added) | 221 pins over the 320 ps slew limit at SS, 79 at TT and FF (worst `u_mbist/wire10995/A`, 504.4 ps, and the input buffers behind the stream ports); one output at 23.5 fF against 23.04 fF |
 | clocks | fail (no pending row at the start; `vpe_top:clocks` added) | the clock port drives the four lane gates' falling-edge enable registers directly, as the architecture places them; port register skew 170.8 ps at SS against 44.5 ps; clock slew over 60 ps at 436 of 5,426 pins at TT (worst 155.2 ps) |
-| drc, mutants, faults | not finished when this README was written | |
+| levels | fail (`vpe_top:levels` added after the run) | the lane's last whole run (L9) reads SIGNOFF FAIL, on its stale electrical row, since removed; the lane needs a new whole run |
+| frozen, antenna, rebuilt, record | not applicable | the record was written |
 
 The project's own checks on T22's final database: channels 12.0 um, aspect 3.60, four lane gates within 4.5 um of `clk_core`, SLVT 3.1% of cells, chains of at most 460 flops, and the scan shift simulation of the final netlists passes (96 chains, 42,028 flops); clock gating of the top's own flops is 91.7% (4,975 of 5,426) against 92% and fails. Flat timing of both levels' final netlists and sign-off's parasitics, func at SS (`make check-flat-timing CHECK_MODES=func`): setup -474.0 ps (TNS -46.0 ns), hold -30.2 ps (TNS -0.20 ns), and clock skew across the hierarchy 318.8 ps in `clk_core` (earliest 577.1 ps at the egress's write pointer, latest 895.9 ps at an SRAM of lane 0; the lanes' registers span 629.1 to 895.9 ps and the top's 577.1 to 894.2 ps) against 100 ps, and 18.1 ps in `clk_reg`; both fail. At FF: setup -72.3 ps (TNS -0.11 ns), hold -30.1 ps (TNS -3.42 ns), skew 244.9 ps in `clk_core` (earliest at `cfg_ready_q[0]_reg`, latest at error-buffer SRAM A) and 13.3 ps in `clk_reg`; both fail. The four falling-edge enable registers of the lane gates are left out of the skew figure and named in its output; the check stopped on them before (it had never run on a final top). After that change its bad-input test (`make check-flat-timing-fault`) passed again: the check fails with missing files, and with the bad constraints (500 ps core period, late lane clock) it reads setup -863.0 ps and skew 544.6 ps. The shift and bist modes of the flat check were not run.
 
