@@ -643,3 +643,25 @@ parasitics of every changed net missing (``EST-0027``, wire load models), so its
 what the new wires cost. The worst hold is a scan shift path in the update engine,
 ``update/context_rows[0][26]_reg`` to ``update/context_rows[1][148]_reg/SI`` (-5.2 ps). The final stage
 still starts from the routed database, and the pending row for the lane's slack stands.
+
+L9's second whole sign-off run
+------------------------------
+
+The same routed, filled lane was judged again by ``signoff run signoff/vpe_lane.toml -j 8 --record``
+at commit fa8ddaa's sign-off configuration, after the stale electrical row had been removed. It took
+about 75 minutes, beside the top's run T23 and the flat timing runs:
+
+::
+
+   OPEN  size         1 of 2 items passed, 54 s
+   OPEN  slack        49 of 54 items passed, 2368 s
+   OPEN  rtl          5 of 6 items passed, 3017 s
+   PASS  electrical, clocks, drc, lvs, equiv, gatesim, mutants, ir, power and the rest
+   SIGNOFF OPEN vpe_lane (not signed off): 24 passed; open: size, rtl, slack; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Every figure it wrote to ``runs/signoff.csv`` equals the first run's to the last digit (setup
+-37.157 ps, hold -0.906 ps, 93,396 synthesized cells, 542,108 um of wire, 20.655 mW), so the file is
+unchanged. The lane now fails nothing outside its pending rows; the top's levels check reads the lane
+as OPEN. Setup and hold per mode and corner are in ``runs/vpe_lane_l9_slack.txt`` (made by
+``runs/slack_table.py`` from the run's report): setup misses only at SS in func and bist (-37.2 ps, 6
+endpoints, TNS -0.06 ns), hold only at FF (-0.9 ps, one scan input) in every mode.
