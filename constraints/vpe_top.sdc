@@ -42,6 +42,12 @@ if {$mode eq "shift"} {
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# slew limit
+# The lanes' timing views carry no slew limit on their pins, so the kit's 320 ps is set on the whole
+# design. Without it repair left the nets from the ingress into the far lanes unbuffered, with slews
+# of about 1.3 ns at the lanes' pins.
+set_max_transition 320 [current_design]
+
 # port groups
 set stream_ports [get_ports {ds_* us_*}]
 set error_ports [get_ports err_*]

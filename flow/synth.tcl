@@ -73,6 +73,16 @@ opt_clean -purge
 yosys rename -wire -suffix _reg {t:$_*DFF*}
 opt -purge
 
+# flops whose synchronous reset overrides their enable
+# The clock gate pass takes only flops whose enable also holds their reset. Where SYNTH_GATE_RESET_FLOPS
+# is 1, such a flop is enabled by its enable or its reset, with the reset kept under the new enable, so
+# that it can stand behind a gate too. The same enables are then merged into one net each.
+if {[info exists ::env(SYNTH_GATE_RESET_FLOPS)] && $::env(SYNTH_GATE_RESET_FLOPS)} {
+  dfflegalize -cell {$_SDFFCE_????_} 01 {t:$_SDFFE_*}
+  opt_merge
+  opt_clean
+}
+
 # clock gates
 # Each group of flops that share an enable gets one gate. SE is tied low here and driven from scan_en
 # once the scan cells are in.

@@ -4,6 +4,9 @@ export BLOCKS := vpe_lane
 export BLOCK_MACROS := fakeram_256x128
 export SYNTH_KEEP_COST := 400
 export SYNTH_GATE_MIN_FLOPS := 2
+# Flops with a reset over their enable go behind gates too: without them 91.7% of the top's flops
+# were gated on run T22's final database (the egress's write pointers and one-hot write selects).
+export SYNTH_GATE_RESET_FLOPS := 1
 # The correction trees stay in gates here: with FAx1 cells they missed the period by about 140 ps.
 export SYNTH_ADDER_MODULES :=
 
