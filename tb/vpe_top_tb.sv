@@ -2448,6 +2448,7 @@ module vpe_top_tb;
     bit blocked [longint];
     slot_context_t contexts [$];
     slot_context_t opened;
+    slot_context_t granted;
     longint writes [$];
     logic [7:0] write_keys [$];
     bit write_claimed [$];
@@ -2569,8 +2570,12 @@ module vpe_top_tb;
             ready = cycle_index >= contexts[c].grants[7] + 5 && cycle_index >= contexts[c].grants[3] + 17 + row;
           end
           if (ready) begin
-            contexts[c].grants[contexts[c].ops] = cycle_index;
-            contexts[c].ops++;
+            // The grant is recorded on a copy of the context: Verilator cannot write an array
+            // element of a queue entry in place (the power check compiles the bench with it).
+            granted = contexts[c];
+            granted.grants[granted.ops] = cycle_index;
+            granted.ops++;
+            contexts[c] = granted;
             if (contexts[c].ops == 12) begin
               contexts[c].write = cycle_index + 7;
               if (vector_read.exists(contexts[c].write))
