@@ -707,3 +707,33 @@ on the flow of e0bdf4b.
      - 0 router markers in 8 iterations
      - 145,033 um2 (88%)
      - top_layout.rst
+   * - L9
+     - fa8ddaa (sign-off configuration)
+     - second whole sign-off run of the routed lane
+     - -37.2 at SS (6 endpoints)
+     - -0.06
+     - -0.9 at FF
+     - none
+     - drc passes
+     - unchanged
+     - lane_layout.rst
+   * - T23
+     - 85e6433 (with 120 um repeaters, 60 um clock repeaters and the resistance-aware route)
+     - synthesis to global route, 8 threads
+     - -203.5 after setup repair; -573.9 after the incremental route (``scan_out[14]``)
+     - -10.2
+     - +0.9 (1,429 hold buffers)
+     - none (550,349 um)
+     - not run
+     - 145,147 um2 (88%)
+     - top_layout.rst
+   * - T24
+     - 68c6cfe's stage with 85e6433's constraints, 120 um repeaters and the resistance-aware route (T21's tree database)
+     - global route, balance, new route and repair, 6 threads
+     - -70.5 after setup repair; -173.4 after the incremental route (``u_ingress/pin_dir_reg`` into ``read_slot_reg``)
+     - -12.5
+     - -33.8 (524 hold buffers)
+     - none (552,452 um)
+     - not run
+     - 145,183 um2 (88%)
+     - top_layout.rst

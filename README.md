@@ -6,7 +6,7 @@ Clinker-VPE is a G.fast vectoring engine for one quarter of the band: 4 lines by
 
 <img src="runs/vpe_lane_l9_final.png" width="300" alt="vpe_lane routed and filled (run L9), banks in the north row, ports on the south edge">
 
-The design is not signed off. The RTL was frozen at commit 981a9be, and one change has followed with a reason from a run report: a register at the lane's reset pin, with one stage less in the top's reset pipeline (c9933e3, from run T11's report), which lane runs L7 to L9 have built from synthesis. Placed timing at SS, with scan flops, clock gates, the 5% derate and the locked uncertainty, is within the 45 ps allowance at both levels: the lane has +25.0 ps (run L6) and the top -15.2 ps (run T11) and -32.7 ps (run T14). The lane on the present RTL (run L9, commit 812f37e) is routed with no router marker, filled, streamed to GDS and judged by a whole `signoff run`, open on size, rtl and slack (setup -37.2 ps at SS on 6 endpoints, hold -0.9 ps at FF on one). The top now has its first complete pass (run T22: T21's tree database, the global route stage of 68c6cfe, the final stage of 5a96006, sign-off configuration of c868f65): its global route stage routes, rebalances the clock on that route (lanes against the top's registers, delay moved ahead of clock gates, useful skew within the hold slack), routes the balanced design again and repairs it, which gave setup -118.2 ps (TNS -4.72 ns) and hold -0.08 ps with no overflow. After three runs (T14, T20, T21) and the attempts of T22 had not brought the top's timing at global route closer than that, the top was routed in detail with the miss, to complete the pass: no router marker, fill, and a GDS with the lanes' layout. Extracted, its setup is -247.2 ps at SS (TNS -23.6 ns), on the broadcast bus from the ingress into the lanes and on the lanes' result nets, which cross the 782 um row in one cycle and extract slower than their global-route estimate. Its first whole `signoff run` ended SIGNOFF FAIL (25 checks pass, drc and lvs among them); slack, electrical, clocks and levels miss, and each is listed in `signoff/pending` (runs/top_layout.rst, "Run T22").
+The design is not signed off. The RTL was frozen at commit 981a9be, and one change has followed with a reason from a run report: a register at the lane's reset pin, with one stage less in the top's reset pipeline (c9933e3, from run T11's report), which lane runs L7 to L9 have built from synthesis. Both levels have had their first complete pass, from RTL to GDS and a whole `signoff run` in every mode: the lane in run L9 (sources of 812f37e), whose second whole run reads SIGNOFF OPEN, open on size, rtl and slack only (setup -37.2 ps at SS on 6 endpoints, hold -0.9 ps at FF on one); the top in run T22 (T21's tree database, the global route stage of 68c6cfe, the final stage of 5a96006, sign-off configuration of c868f65), routed with no router marker, filled and streamed with the lanes' layout, whose whole run ended SIGNOFF FAIL (25 checks pass, drc and lvs among them; slack, electrical, clocks and levels miss, each in `signoff/pending`). The top's setup is -247.2 ps at SS (TNS -23.6 ns) on the nets that cross the 782 um row in one cycle; flat timing of both levels reads -474.0 ps there and 318.8 ps of clock skew across the hierarchy. The flat setup traces to the net into the lanes' `vec_in_first`, which reaches lane 3's pin with a slew of 1.5 ns that neither repair nor sign-off saw, since the lanes' views carry no slew limit; the top's constraints now set the 320 ps limit on the whole design (85e6433), and top synthesis now puts flops whose reset overrides their enable behind clock gates (96.5% of the top's flops at placement against 91.7% on T22). Runs T23 (from synthesis with those changes and three route changes) and T24 (T21's tree with the slew limit, 120 um repeaters and the resistance-aware route) ended global route at -573.9 and -173.4 ps against T22's -118.2 ps and were not routed; the route changes are not kept. The flow of this commit has therefore not been run end to end: T22's layout comes from the flow before 85e6433 (runs/top_layout.rst, runs T22 to T24).
 
 ## Targets and results
 
@@ -28,7 +28,7 @@ Each figure names its run (runs/runs.rst) and the commit of that run. The README
 | lane setup WNS at placement, with scan | -45 ps or better | +25.0 ps in func and bist (TNS 0), +3,250 ps in shift | L6, 56a70b4 |
 | top setup WNS at placement, with scan | -45 ps or better | func and bist -15.2 ps (TNS -20 ps, T11; -16.8 ps in T12; -32.7 ps in T14; -67.5 ps in T20 at 70cd6b5) at `scan_out[14]`, shift +85.2 ps (T12); T10 -33.7 ps at lane 3's reset pin, T8 -182.3 ps on upd_ready | T11 at 8dda574, T12 at b2122aa, T14 at 4053459, T10 at 56a70b4 |
 | top setup after the tree | met at sign-off | T21, with the lane's views from L9's routed database: -86.6 ps into error-buffer SRAM B's write data (TNS -3.15 ns), hold -9.7 ps with 7,152 hold buffers. T20, the first full run of the present tree stage: -149.5 ps into error-buffer SRAM B's write data (TNS -6.84 ns), hold -26.8 ps with 7,308 hold buffers. Earlier: -101.9 ps into error-buffer SRAM B's write data (TNS -3.5 ns), hold -17.2 ps with 2,538 hold buffers, with the lane pin balance and the gate delay moved ahead of the gates, on T14's scan database and netlist; T14 itself: -183.2 ps at line 3's egress clock gate enables from `us_out_ready` (TNS -18.4 ns), 6,441 hold buffers | T21 at 7b5fb23 (flow to the tree of 0b72792); T20 at 70cd6b5; tree probe at 6c53fdd; T14 at 4053459 |
-| top setup after global route | met at sign-off | -118.2 ps (TNS -4.72 ns), hold -0.08 ps, with 1,674 hold buffers | T22 global route stage, 68c6cfe |
+| top setup after global route | met at sign-off | -118.2 ps (TNS -4.72 ns), hold -0.08 ps, with 1,674 hold buffers; T24 -173.4 ps (hold -33.8 ps), T23 -573.9 ps | T22 global route stage, 68c6cfe; T23 and T24 (runs/top_layout.rst) |
 | top routing | no violation, no overflow | no overflow (551,608 um), 0 router markers after 8 iterations (486,416 um of wire); `signoff` routing passes | T22 detailed route, 68c6cfe |
 | top setup and hold, sign-off | met | setup -247.2 ps at SS in func and bist (452 endpoints, TNS -23.6 ns), -42.6 ps at TT; hold -21.0 ps at SS, -22.5 ps at FF (85 endpoints) | T22 whole sign-off run, c868f65 |
 | top slew, sign-off | 320 ps | 221 pins over at SS, 79 at TT and FF, worst 504.4 ps | T22 whole sign-off run, c868f65 |
@@ -37,22 +37,22 @@ Each figure names its run (runs/runs.rst) and the commit of that run. The README
 | lane utilization | 54% | 59.1% routed and filled | L9 final, own check `check-utilization` |
 | lane outline | 1.2:1 | 165.7 x 198.7 um (1.199) | L9 final, own check |
 | top channels, aspect | 12 um, about 3.5:1 | 12.0 um, 781.8 x 217.1 um (3.60) | T7 floorplan |
-| flops behind clock gates | 92% | 95.4% of the engine's 42,186 flops: lane 96.0% of 9,189, top own 91.6% of 5,430; top own 91.7% of 5,426 on T22's final database (fails: the egress slices' one-hot write pointers run free) | L6 and T10 placement reports, 56a70b4; own check on T22 final |
+| flops behind clock gates | 92% | 95.4% of the engine's 42,186 flops: lane 96.0% of 9,189, top own 91.6% of 5,430; top own 91.7% of 5,426 on T22's final database (fails: synthesis left flops whose reset overrides their enable ungated, among them the egress's write pointers and one-hot write selects); top own 96.5% of 5,426 at T23's placement, whose synthesis gates those flops too | L6 and T10 placement reports, 56a70b4; own check on T22 final; T23 placement report, 85e6433 |
 | lane gates at the root | one per lane near the root | 4 gates with their falling-edge enable registers next to `clk_core` | T10 placement |
 | SLVT share | at most 35% of cells | 8.3% (lane, L9 final), 3.1% (top, T22 final) | own check |
 | scan chains | at most 500 flops | lane 20 chains of 449 to 460 flops, flushed by the scan shift simulation of L9's final netlist; top and lanes 96 chains of 60 to 460 flops (42,028 flops), flushed by the scan shift simulation of T22's final netlists (`make scan-sim LEVEL=vpe_top`: SCAN PASS, 508 shift cycles) | own check and `make scan-sim`, L9 and T22 |
-| idle and showtime power | 15% and 35% of full load | 1.1% and 5.1% of 183 mW | own check on placed databases (L4 and T2) |
-| SRAMs enabled in idle | none | 0 of 18 | own check, idle run |
-| IR drop at 1.25x full load | 3% per rail | VDD 4.64%, VSS 4.66% (top grid alone 4.30%) | own check on T2 with L4 after the tree, 43b031d |
+| idle and showtime power | 15% and 35% of full load | 2.6% and 6.6% of 214.5 mW (standard cells at TT; the whole workload run 120.9 mW, 156.8 mW with the SRAMs); earlier 1.1% and 5.1% of 183 mW on placed databases (L4 and T2) | own check `make power-ratios` on T22's and L9's final databases, 33b0ab5 |
+| SRAMs enabled in idle | none | 0 of 18 over 512.2 to 4,072.2 ns of the idle run | own check `make sram-idle`, 33b0ab5 |
+| IR drop at 1.25x full load | 3% per rail | VDD 4.87%, VSS 4.96% (top grid alone 4.43% and 4.47% against its 2.25% share, lane grids 0.45% and 0.49% against 0.75%); T2 with L4 after the tree: 4.64% and 4.66% | own check `make ir-drop` on T22's and L9's final databases, 33b0ab5; T2 at 43b031d |
 | mutants | 26 of 30, 14 of 20 | top 29 of 30 and 20 of 20, lane 29 of 30 and 19 of 20; survivors listed under Open | `signoff run --only lock,design,bench,coverage,mutants` at both levels on the RTL of c9933e3 with the present bench (c9933e3: top 28 and 19, lane 29 and 19) |
 | coverage | 90% of lines and branches | top 99.86% and 99.83%, lane 100% and 100% | the same runs on the RTL of c9933e3 with the present bench |
 | four-state simulation | no control output unknown after reset | passes | `make xcheck`, CI |
 
-Not measured yet: flat timing in shift and bist on final netlists (func at SS and FF only, below), and power and IR drop of the whole engine in the project's own checks on final databases (sign-off's power and ir checks passed on T22).
+Not measured yet: any layout built with the flow of 85e6433 or later.
 
 ## Whole sign-off run of the lane
 
-The lane's whole run (`signoff run signoff/vpe_lane.toml -j 10 --record`) ran on the routed, filled lane of run L9, built from the sources of commit 812f37e (the RTL of c9933e3). It took 65 minutes while the top's stages and the lane's ECO ran beside it. Its verdict is SIGNOFF FAIL on a single item: electrical found no pin over a limit, so the pending row `vpe_lane:electrical` had nothing under it, and the row was removed after the run. Size, rtl and slack failed only on items listed in `signoff/pending`. runs/signoff.csv holds this run's figures. The run before it, on L6 (64929a5, the RTL before c9933e3), ended SIGNOFF OPEN with 34 slew pins on the electrical row.
+The lane's second whole run (`signoff run signoff/vpe_lane.toml -j 8 --record`, sign-off configuration of fa8ddaa, about 75 minutes) judged the same routed, filled lane of run L9 after the stale electrical row had gone: SIGNOFF OPEN, 24 checks pass, and size, rtl and slack are open on their pending rows only. Every figure it recorded equals the first run's to the last digit, so runs/signoff.csv is unchanged; setup and hold by mode and corner are in runs/vpe_lane_l9_slack.txt (made by runs/slack_table.py from the run's report). The table below is the first run's, with the electrical row as the second run found it. The lane's first whole run (`signoff run signoff/vpe_lane.toml -j 10 --record`) ran on the routed, filled lane of run L9, built from the sources of commit 812f37e (the RTL of c9933e3). It took 65 minutes while the top's stages and the lane's ECO ran beside it. Its verdict is SIGNOFF FAIL on a single item: electrical found no pin over a limit, so the pending row `vpe_lane:electrical` had nothing under it, and the row was removed after the run. Size, rtl and slack failed only on items listed in `signoff/pending`. runs/signoff.csv holds this run's figures. The run before it, on L6 (64929a5, the RTL before c9933e3), ended SIGNOFF OPEN with 34 slew pins on the electrical row.
 
 | check | result | figure |
 |---|---|---|
@@ -62,7 +62,7 @@ The lane's whole run (`signoff run signoff/vpe_lane.toml -j 10 --record`) ran on
 | lvs | pass | the kit has no LVS deck, so `signoff` traced the GDS's metal and vias to the cells' pins |
 | clocks | pass | mean clock arrival 370 / 270 / 214 ps at SS / TT / FF, skew 123.4 ps, port skew 39.1 ps in func at SS (44.5 ps allowed) |
 | power, ir | pass | 20.65 mW at TT on the workload (clock 2.86 mW, SRAMs 7.70 mW); static drop 0.77 mV (0.11%) |
-| electrical | fail (stale pending row, removed) | no pin over the 320 ps slew limit in any mode or corner (worst 292.6 ps at SS), no capacitance over its limit |
+| electrical | first run: fail (stale pending row, removed); second run: pass | no pin over the 320 ps slew limit in any mode or corner (worst 292.6 ps at SS), no capacitance over its limit |
 | size | open (pending) | 84,599 cells against at most 81,000 |
 | slack | open (pending) | setup -37.2 ps at SS in func and bist (6 of 18,753 endpoints, TNS -0.06 ns), from `update/select_row[0]_reg` into the MAC array's operand registers; TT +141.6 ps, FF +204.4 ps; shift met (+2.84 ns); hold -0.9 ps at FF in every mode at `update/context_rows[2][163]_reg/SI`, met at SS (+36.8 ps) and TT (+23.8 ps) |
 | rtl | open (pending) | 56 of 9,134 registers' next states differ from the RTL; 16 RTL registers and 51 netlist registers have no partner |
@@ -83,17 +83,17 @@ The top's first whole run (`signoff run signoff/vpe_top.toml -j 10 --record`) ra
 | slack | open (pending) | setup -247.2 ps at SS in func and bist (452 of 11,842 endpoints, TNS -23.6 ns), from `u_ingress/vec_first_reg` into lane 3's `vec_in_first`; TT -42.6 ps on 2 endpoints; hold -21.0 ps at SS, -10.3 ps at TT, -22.5 ps at FF (85 endpoints, TNS -0.45 ns); `scan_out[11]` misses its output budget by 1.3 ps |
 | electrical | fail (no pending row at the start; `vpe_top:electrical` added) | 221 pins over the 320 ps slew limit at SS, 79 at TT and FF (worst `u_mbist/wire10995/A`, 504.4 ps, and the input buffers behind the stream ports); one output at 23.5 fF against 23.04 fF |
 | clocks | fail (no pending row at the start; `vpe_top:clocks` added) | the clock port drives the four lane gates' falling-edge enable registers directly, as the architecture places them; port register skew 170.8 ps at SS against 44.5 ps; clock slew over 60 ps at 436 of 5,426 pins at TT (worst 155.2 ps) |
-| levels | fail (`vpe_top:levels` added after the run) | the lane's last whole run (L9) reads SIGNOFF FAIL, on its stale electrical row, since removed; the lane needs a new whole run |
+| levels | fail (`vpe_top:levels` added after the run) | the lane's whole run then read SIGNOFF FAIL on its stale electrical row; after the lane's second run, `signoff run signoff/vpe_top.toml --only levels` reads OPEN: the lane is SIGNOFF OPEN on size, rtl and slack, which the pending row now names |
 | frozen, antenna, rebuilt, record | not applicable | the record was written |
 
-The project's own checks on T22's final database: channels 12.0 um, aspect 3.60, four lane gates within 4.5 um of `clk_core`, SLVT 3.1% of cells, chains of at most 460 flops, and the scan shift simulation of the final netlists passes (96 chains, 42,028 flops); clock gating of the top's own flops is 91.7% (4,975 of 5,426) against 92% and fails. Flat timing of both levels' final netlists and sign-off's parasitics, func at SS (`make check-flat-timing CHECK_MODES=func`): setup -474.0 ps (TNS -46.0 ns), hold -30.2 ps (TNS -0.20 ns), and clock skew across the hierarchy 318.8 ps in `clk_core` (earliest 577.1 ps at the egress's write pointer, latest 895.9 ps at an SRAM of lane 0; the lanes' registers span 629.1 to 895.9 ps and the top's 577.1 to 894.2 ps) against 100 ps, and 18.1 ps in `clk_reg`; both fail. At FF: setup -72.3 ps (TNS -0.11 ns), hold -30.1 ps (TNS -3.42 ns), skew 244.9 ps in `clk_core` (earliest at `cfg_ready_q[0]_reg`, latest at error-buffer SRAM A) and 13.3 ps in `clk_reg`; both fail. The four falling-edge enable registers of the lane gates are left out of the skew figure and named in its output; the check stopped on them before (it had never run on a final top). After that change its bad-input test (`make check-flat-timing-fault`) passed again: the check fails with missing files, and with the bad constraints (500 ps core period, late lane clock) it reads setup -863.0 ps and skew 544.6 ps. The shift and bist modes of the flat check were not run.
+The project's own checks on T22's final database: channels 12.0 um, aspect 3.60, four lane gates within 4.5 um of `clk_core`, SLVT 3.1% of cells, chains of at most 460 flops, and the scan shift simulation of the final netlists passes (96 chains, 42,028 flops); clock gating of the top's own flops is 91.7% (4,975 of 5,426) against 92% and fails. Flat timing of both levels' final netlists and sign-off's parasitics, func at SS (`make check-flat-timing CHECK_MODES=func`): setup -474.0 ps (TNS -46.0 ns), hold -30.2 ps (TNS -0.20 ns), and clock skew across the hierarchy 318.8 ps in `clk_core` (earliest 577.1 ps at the egress's write pointer, latest 895.9 ps at an SRAM of lane 0; the lanes' registers span 629.1 to 895.9 ps and the top's 577.1 to 894.2 ps) against 100 ps, and 18.1 ps in `clk_reg`; both fail. At FF: setup -72.3 ps (TNS -0.11 ns), hold -30.1 ps (TNS -3.42 ns), skew 244.9 ps in `clk_core` (earliest at `cfg_ready_q[0]_reg`, latest at error-buffer SRAM A) and 13.3 ps in `clk_reg`; both fail. The four falling-edge enable registers of the lane gates are left out of the skew figure and named in its output; the check stopped on them before (it had never run on a final top). After that change its bad-input test (`make check-flat-timing-fault`) passed again: the check fails with missing files, and with the bad constraints (500 ps core period, late lane clock) it reads setup -863.0 ps and skew 544.6 ps. In shift and bist (`CHECK_MODES=shift`, `CHECK_MODES=bist`, sign-off configuration of fa8ddaa): shift meets setup (+95.7 ps at SS, +447.8 ps at FF) and misses hold by 30.2 and 30.1 ps as func does; bist reads as func (-474.0 ps at SS, -72.3 ps at FF), as the constraints make the two modes differ only in name. The flat setup at SS lies 227 ps below sign-off's on the same path, `u_ingress/vec_first_reg` into lane 3: one INVx5 drives the net to all four lanes' `vec_in_first`, whose slew at lane 3's pin is 1,535 ps. The lane's view times its input from the pin with its own table, while the flat analysis carries that slew into the lane's first buffer (742 ps with the wire, against 512 ps to the pin in sign-off). Neither repair nor sign-off's electrical check saw the slew, since the lanes' views carry no slew limit on their pins and the top's constraints set none; they now set the kit's 320 ps on the whole design (runs/top_layout.rst, T22's flat timing). The misses are in `signoff/pending` (flat_timing, clock_skew, clock_gating).
 
 ## Open and closed
 
-Closed: specification, interface and review documents; the whole RTL at full size, frozen at 981a9be, with one change after it for a reason from a run report (c9933e3); the bench (ten runs) with coverage over 90% at both levels; the S4 check, the read-back at the clamps and the lane gate request check, each seen to fail on a planted fault (`signoff` faults); the idle run's check that every lane clock stops and the update slot check, each seen to fail on the mutant it answers, and on their planted faults (`signoff run signoff/vpe_top.toml --only faults` passed all five faults, 2,601 s, on the RTL and bench of c9933e3, which later commits keep); constraints for both levels and all three modes; placed timing within 45 ps at both levels in func, bist and shift (L6, T11, T12 and T14); the lane from synthesis to GDS on the present RTL with its whole sign-off run (L9: no slew pin over the limit, open only on size, rtl and slack); the top from its netlist to GDS with its first whole sign-off run (T22: routed with no router marker, open on slack, electrical and clocks); the top's global route without overflow (T14, design review R13); the update bus leaving its send register with no logic after it and the lanes' `upd_ready` registered at the top; the result bus and read data merged in lane order; the lane gate enables registered at the root; the project's own checks (floorplan figures, SLVT share, chains, clock gating, lane gates, flat timing and skew, power ratios, SRAM idle, IR drop, scan shift simulation, four-state simulation), each seen to fail on a bad input.
+Closed: specification, interface and review documents; the whole RTL at full size, frozen at 981a9be, with one change after it for a reason from a run report (c9933e3); the bench (ten runs) with coverage over 90% at both levels; the S4 check, the read-back at the clamps and the lane gate request check, each seen to fail on a planted fault (`signoff` faults); the idle run's check that every lane clock stops and the update slot check, each seen to fail on the mutant it answers, and on their planted faults (`signoff run signoff/vpe_top.toml --only faults` passed all five faults, 2,601 s, on the RTL and bench of c9933e3, which later commits keep); constraints for both levels and all three modes; placed timing within 45 ps at both levels in func, bist and shift (L6, T11, T12 and T14); the lane from synthesis to GDS on the present RTL with its whole sign-off run (L9: no slew pin over the limit, open only on size, rtl and slack); the top from its netlist to GDS with its first whole sign-off run (T22: routed with no router marker; slack, electrical, clocks and levels miss); the first full pass at both levels, with the lane's second whole run (SIGNOFF OPEN), flat timing of both levels in func, shift and bist at SS and FF, power ratios and SRAM idle on the final databases, and every miss in `signoff/pending`; the top's global route without overflow (T14, design review R13); the update bus leaving its send register with no logic after it and the lanes' `upd_ready` registered at the top; the result bus and read data merged in lane order; the lane gate enables registered at the root; the project's own checks (floorplan figures, SLVT share, chains, clock gating, lane gates, flat timing and skew, power ratios, SRAM idle, IR drop, scan shift simulation, four-state simulation), each seen to fail on a bad input.
 
 Open:
-- Top after its first complete pass (T22). Setup misses by 247.2 ps at sign-off (118.2 ps at global route): the nets that cross the row in one cycle (the ingress's broadcast bus into the lanes, the BIST addresses into lane 3, the slot select that drives all 96 `vec_data` registers, the lanes' results into the egress) extract 20 to 30% slower than their global-route estimate, and repair did not buffer them, at global route because the estimate was within reach and in the ECO stage because buffering them failed (`RSZ-0075`, 1,001 times). Hold repair's buffers on the outputs of the ingress's `slot_valid` registers cost 24 ps at global route. The same nets give the 221 slew pins, and the tree gives port register skew of 170.8 ps and 436 clock pins over 60 ps of slew at TT. The ECO stage on the routed top was stopped in its scratch route (14,617 markers after the first iteration). Flat timing reads setup -474.0 ps at SS and 318.8 ps of clock skew across the hierarchy, which is not traced yet. Next: repeaters planned on the row's long nets ahead of repair, then the ECO on the routed top.
+- Top after its first complete pass (T22). Setup misses by 247.2 ps at sign-off (118.2 ps at global route) on the nets that cross the row in one cycle (the ingress's broadcast bus into the lanes, the BIST addresses into lane 3, the slot select that drives all 96 `vec_data` registers, the lanes' results into the egress). The net into the lanes' `vec_in_first` is one INVx5 with a slew of 1.5 ns at lane 3's pin, which repair never saw because the lanes' views carry no slew limit on their pins; the flat check, which carries that slew into the lane, reads -474.0 ps. The constraints now set the 320 ps limit on the whole design, so that repair and sign-off's electrical check see those pins. Two runs of the top's global route since T22 have not beaten it: T23 from synthesis (-573.9 ps after the incremental route; with 60 um clock repeaters the lanes' clock pins came 171 ps later on the routed wires and the balance delayed every register by about 100 ps), T24 on T21's tree (-70.5 ps after repair on the estimate, -173.4 ps and hold -33.8 ps once the incremental route put the repair's 1,668 cells on wires). The incremental route after repair is where the estimate breaks. Hold repair's buffers on registers that also start setup-critical paths (`slot_valid`, `pin_dir`) cost setup. The ECO stage on the routed top was stopped in its scratch route (14,617 markers after the first iteration). The tree gives port register skew of 170.8 ps and 436 clock pins over 60 ps of slew at TT. Next: the slew limit alone from synthesis with the present tree stage, repeaters planned on the row's long nets before placement's repair, and a route of the repair's cells that is judged after the incremental route rather than before it.
 - Top timing. After global route T14 missed setup by 224.5 ps (TNS -35.1 ns) on the broadcast bus from the ingress into lanes 0, 2 and 3 and at lane 2's reset pin (-187.4 ps); repair stopped with `RSZ-0062`; hold was met (+4.4 ps). A probe of T14's global-routed database with placement parasitics put the cause in the clock tree and in single registers that serve the whole 782 um row: the lanes' clock pins spread by 107 ps, the top's registers ended about 40 ps after the lanes' on average, the gated branches' gates were clocked about 250 ps ahead of their registers, and the BIST, update and read-data buses crossed the row in one cycle. The present tree stage answers the first three (setup -101.9 ps after the tree on T14's scan database with the lane pin balance and the gate delay moved ahead of the gates, worst then the BIST write data into error-buffer SRAM B behind 17 hold buffers, which the SRAM clocking now addresses, then lane 3's BIST inputs and the update bus into lane 3). Lane port registers did not answer the fourth (runs T15 and T16, below). The first full run with the new tree stage (T17) and its repeats T18 and T19 diverged in global placement (`GPL-0305`) after the routability step. With the density penalty growing by at most 3% an iteration (70cd6b5), run T20 placed without divergence: -67.5 ps after scan and repair, -149.5 ps after the tree (TNS -6.84 ns, hold -26.8 ps, 7,308 hold buffers), where error-buffer SRAM B is still clocked 90 ps after the memory test register that drives its write data. T20's global route ended without overflow (548,431 um), and after repair on routed parasitics (`RSZ-0062` again) setup was -190.9 ps (TNS -17.5 ns) on the ingress's broadcast bus into lanes 3 and 0, against T14's -224.5 ps, and hold -4.2 ps. The top is therefore not routed in detail and has no GDS or whole sign-off run. Probes of T20's global route put the 190.9 ps in the clock: routed, the top's registers came 77 ps after the lanes' (826.7 against about 750 ps) and the ingress's another 63 ps later, while the egress's result clock gates, whose enable comes from the lanes, were clocked 230 ps ahead of their registers (the tree stage's hoist skips a gate whose branch holds a dummy load of the tree builder). Taking 71 ps of port delay out moved the miss from the lanes' inputs (-118.4 ps) to those gates (-220.9 ps), so both have to be answered together. The routed clock balance (above) answers both on T20's database (-110.7 ps before repair, TNS -5.1 ns against -24.1 ns), but it is off until the crash in the repair after it is understood. T21 (lane views from the routed lane) reached -86.6 ps after the tree.
 - Lane run L7 (the RTL of c9933e3, with the lane's reset register) is built from synthesis through global route at commit 84e0be3: 93,400 cells, setup -3.2 ps and hold +17.9 ps after the tree with 12,467 hold buffers, setup -1.2 ps and hold -0.3 ps after global route with no overflow, 59% utilization. Run L8 built it again from synthesis at 8b4a819 on a new machine and repeated every stage report of L7 to the last digit through global route. Run L9 built it a third time at 812f37e, repeated L8 through global route, and routed it with no marker in six iterations (1 h 47 min on 12 threads, 542,108 um of wire). Its whole sign-off run is described below.
 - Lane port registers. Runs T15 and T16 tried, for each lane, a copy of the last register of every bus that the top sends to all lanes and registers for the lane's returns (commit b99e4a9). Wherever the copies stood, the row's 450 to 550 um of wire either followed them into the lanes' port budget (T15, -175.6 ps after the tree) or came after the ingress's and the tracking controller's selection logic of about 625 ps ahead of them (T16, -179.0 ps after scan). The change was taken out again (e5f6e8b); a rework needs shorter selection logic ahead of the copies, since the vector latency bound leaves no cycle to add.
@@ -102,7 +102,7 @@ Open:
 - Lane views from the routed lane. The routed views had given mean register latencies of 275.1, 198.1 and 154.9 ps at SS, TT and FF for L6, against sign-off's 396, 288 and 228 ps, because the extracted parasitics were never read into the timing engine. The views and the final report now read them back from a SPEF; a view written so from L6's final database gives 427.1 ps at SS. The top's runs use the views from the lane's tree (L7's since run T15).
 - Lane size. 93,400 cells (L7; L6: 93,399) against the 27,000 estimate, with `MAC_CELLS` = 4. The five complex 18x18 multipliers and the reciprocal take about 55,000 cells. `vpe_lane:size` is pending (84,598 cells at sign-off against at most 81,000).
 - Lane utilization is 59.1% routed and filled in L9 (59.0% in L6, 58% in L5) against 54%, mostly hold buffers and repair after placement at 52%.
-- IR drop is 4.66% against 3% on the T2 grid. The drop lies in the M7 straps and the vias from the lanes' M6 pins up to M8 (top_placement.rst).
+- IR drop is 4.87% (VDD) and 4.96% (VSS) against 3% on T22's and L9's final databases (4.66% on the T2 grid). The top's grid takes 4.4% of it; the drop lies in the M7 straps and the vias from the lanes' M6 pins up to M8 (top_placement.rst).
 - Top own cells are 30,740 (T10) against the 18,000 estimate; the correction trees left in gates added about 7,000.
 - C = 2 is specified and modelled but not built.
 - Mutant survivors. The `signoff` mutants check on the RTL of c9933e3 with the present bench catches top 29 of 30 and 20 of 20 and lane 29 of 30 and 19 of 20, in runs of `signoff run --only lock,design,bench,coverage,mutants` at each level. Two top survivors of the earlier bench are now caught by checks of specified behaviour, and each fails on the mutant it answers:
