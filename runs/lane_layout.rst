@@ -665,3 +665,8 @@ unchanged. The lane now fails nothing outside its pending rows; the top's levels
 as OPEN. Setup and hold per mode and corner are in ``runs/vpe_lane_l9_slack.txt`` (made by
 ``runs/slack_table.py`` from the run's report): setup misses only at SS in func and bist (-37.2 ps, 6
 endpoints, TNS -0.06 ns), hold only at FF (-0.9 ps, one scan input) in every mode.
+
+The synthesis script gained the top's gating of flops whose reset overrides their enable (85e6433),
+which only a level that sets ``SYNTH_GATE_RESET_FLOPS`` turns on; the lane's settings do not, so the
+lane's synthesis runs the same commands as before. The lane's build stamp of that script was set to
+its new content, so that L9's results stand for the present stages without a rebuild.

@@ -130,7 +130,7 @@ Open:
 | checks/ | the project's own checks of targets that `signoff` does not measure |
 | signoff/ | sign-off configurations and the specification's limits |
 | doc/ | specification, interface, design review, integration notes |
-| runs/ | run table, run records, layout pictures, and signoff.csv, which `signoff run --record` writes |
+| runs/ | run table, run records, layout pictures, signoff.csv, which `signoff run --record` writes, and the tables of setup and hold by mode and corner that `runs/slack_table.py` makes from a sign-off run's report |
 
 ## Tools
 
