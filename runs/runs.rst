@@ -737,3 +737,13 @@ on the flow of e0bdf4b.
      - not run
      - 145,183 um2 (88%)
      - top_layout.rst
+   * - T25
+     - 42b459f (T21's tree database)
+     - global route, balance, new route and repair, 6 threads
+     - -87.4 after setup repair; -125.4 after the incremental route (lane 3 into ``cfg_rdata_q[6]_reg``)
+     - -5.27
+     - -0.78 (1,581 hold buffers)
+     - none (551,608 um)
+     - not run
+     - 145,101 um2 (88%)
+     - top_layout.rst

@@ -6,7 +6,7 @@ Clinker-VPE is a G.fast vectoring engine for one quarter of the band: 4 lines by
 
 <img src="runs/vpe_lane_l9_final.png" width="300" alt="vpe_lane routed and filled (run L9), banks in the north row, ports on the south edge">
 
-The design is not signed off. The RTL was frozen at commit 981a9be, and one change has followed with a reason from a run report: a register at the lane's reset pin, with one stage less in the top's reset pipeline (c9933e3, from run T11's report), which lane runs L7 to L9 have built from synthesis. Both levels have had their first complete pass, from RTL to GDS and a whole `signoff run` in every mode: the lane in run L9 (sources of 812f37e), whose second whole run reads SIGNOFF OPEN, open on size, rtl and slack only (setup -37.2 ps at SS on 6 endpoints, hold -0.9 ps at FF on one); the top in run T22 (T21's tree database, the global route stage of 68c6cfe, the final stage of 5a96006, sign-off configuration of c868f65), routed with no router marker, filled and streamed with the lanes' layout, whose whole run ended SIGNOFF FAIL (25 checks pass, drc and lvs among them; slack, electrical, clocks and levels miss, each in `signoff/pending`). The top's setup is -247.2 ps at SS (TNS -23.6 ns) on the nets that cross the 782 um row in one cycle; flat timing of both levels reads -474.0 ps there and 318.8 ps of clock skew across the hierarchy. The flat setup traces to the net into the lanes' `vec_in_first`, which reaches lane 3's pin with a slew of 1.5 ns that neither repair nor sign-off saw, since the lanes' views carry no slew limit; the top's constraints now set the 320 ps limit on the whole design (85e6433), and top synthesis now puts flops whose reset overrides their enable behind clock gates (96.5% of the top's flops at placement against 91.7% on T22). Runs T23 (from synthesis with those changes and three route changes) and T24 (T21's tree with the slew limit, 120 um repeaters and the resistance-aware route) ended global route at -573.9 and -173.4 ps against T22's -118.2 ps and were not routed; the route changes are not kept. The flow of this commit has therefore not been run end to end: T22's layout comes from the flow before 85e6433 (runs/top_layout.rst, runs T22 to T24).
+The design is not signed off. The RTL was frozen at commit 981a9be, and one change has followed with a reason from a run report: a register at the lane's reset pin, with one stage less in the top's reset pipeline (c9933e3, from run T11's report), which lane runs L7 to L9 have built from synthesis. Both levels have had their first complete pass, from RTL to GDS and a whole `signoff run` in every mode: the lane in run L9 (sources of 812f37e), whose second whole run reads SIGNOFF OPEN, open on size, rtl and slack only (setup -37.2 ps at SS on 6 endpoints, hold -0.9 ps at FF on one); the top in run T22 (T21's tree database, the global route stage of 68c6cfe, the final stage of 5a96006, sign-off configuration of c868f65), routed with no router marker, filled and streamed with the lanes' layout, whose whole run ended SIGNOFF FAIL (25 checks pass, drc and lvs among them; slack, electrical, clocks and levels miss, each in `signoff/pending`). The top's setup is -247.2 ps at SS (TNS -23.6 ns) on the nets that cross the 782 um row in one cycle; flat timing of both levels reads -474.0 ps there and 318.8 ps of clock skew across the hierarchy. The flat setup traces to the net into the lanes' `vec_in_first`, which reaches lane 3's pin with a slew of 1.5 ns that neither repair nor sign-off saw, since the lanes' views carry no slew limit; the top's constraints now set the 320 ps limit on the whole design (85e6433), and top synthesis now puts flops whose reset overrides their enable behind clock gates (96.5% of the top's flops at placement against 91.7% on T22). Runs T23 (from synthesis with those changes and three route changes) and T24 (T21's tree with the slew limit, 120 um repeaters and the resistance-aware route) ended global route at -573.9 and -173.4 ps against T22's -118.2 ps and were not routed; the route changes are not kept. Run T25, the present stage with the slew limit alone on T21's tree, ended at -125.4 ps (hold -0.78 ps) and was not routed either. The flow of this commit has therefore not been run end to end: T22's layout comes from the flow before 85e6433 (runs/top_layout.rst, runs T22 to T24).
 
 ## Targets and results
 
@@ -28,7 +28,7 @@ Each figure names its run (runs/runs.rst) and the commit of that run. The README
 | lane setup WNS at placement, with scan | -45 ps or better | +25.0 ps in func and bist (TNS 0), +3,250 ps in shift | L6, 56a70b4 |
 | top setup WNS at placement, with scan | -45 ps or better | func and bist -15.2 ps (TNS -20 ps, T11; -16.8 ps in T12; -32.7 ps in T14; -67.5 ps in T20 at 70cd6b5) at `scan_out[14]`, shift +85.2 ps (T12); T10 -33.7 ps at lane 3's reset pin, T8 -182.3 ps on upd_ready | T11 at 8dda574, T12 at b2122aa, T14 at 4053459, T10 at 56a70b4 |
 | top setup after the tree | met at sign-off | T21, with the lane's views from L9's routed database: -86.6 ps into error-buffer SRAM B's write data (TNS -3.15 ns), hold -9.7 ps with 7,152 hold buffers. T20, the first full run of the present tree stage: -149.5 ps into error-buffer SRAM B's write data (TNS -6.84 ns), hold -26.8 ps with 7,308 hold buffers. Earlier: -101.9 ps into error-buffer SRAM B's write data (TNS -3.5 ns), hold -17.2 ps with 2,538 hold buffers, with the lane pin balance and the gate delay moved ahead of the gates, on T14's scan database and netlist; T14 itself: -183.2 ps at line 3's egress clock gate enables from `us_out_ready` (TNS -18.4 ns), 6,441 hold buffers | T21 at 7b5fb23 (flow to the tree of 0b72792); T20 at 70cd6b5; tree probe at 6c53fdd; T14 at 4053459 |
-| top setup after global route | met at sign-off | -118.2 ps (TNS -4.72 ns), hold -0.08 ps, with 1,674 hold buffers; T24 -173.4 ps (hold -33.8 ps), T23 -573.9 ps | T22 global route stage, 68c6cfe; T23 and T24 (runs/top_layout.rst) |
+| top setup after global route | met at sign-off | -118.2 ps (TNS -4.72 ns), hold -0.08 ps, with 1,674 hold buffers; T25 (the present stage and constraints on T21's tree) -125.4 ps (TNS -5.27 ns, hold -0.78 ps); T24 -173.4 ps (hold -33.8 ps), T23 -573.9 ps | T22 global route stage, 68c6cfe; T25 at 42b459f; T23 and T24 (runs/top_layout.rst) |
 | top routing | no violation, no overflow | no overflow (551,608 um), 0 router markers after 8 iterations (486,416 um of wire); `signoff` routing passes | T22 detailed route, 68c6cfe |
 | top setup and hold, sign-off | met | setup -247.2 ps at SS in func and bist (452 endpoints, TNS -23.6 ns), -42.6 ps at TT; hold -21.0 ps at SS, -22.5 ps at FF (85 endpoints) | T22 whole sign-off run, c868f65 |
 | top slew, sign-off | 320 ps | 221 pins over at SS, 79 at TT and FF, worst 504.4 ps | T22 whole sign-off run, c868f65 |
@@ -93,7 +93,7 @@ The project's own checks on T22's final database: channels 12.0 um, aspect 3.60,
 Closed: specification, interface and review documents; the whole RTL at full size, frozen at 981a9be, with one change after it for a reason from a run report (c9933e3); the bench (ten runs) with coverage over 90% at both levels; the S4 check, the read-back at the clamps and the lane gate request check, each seen to fail on a planted fault (`signoff` faults); the idle run's check that every lane clock stops and the update slot check, each seen to fail on the mutant it answers, and on their planted faults (`signoff run signoff/vpe_top.toml --only faults` passed all five faults, 2,601 s, on the RTL and bench of c9933e3, which later commits keep); constraints for both levels and all three modes; placed timing within 45 ps at both levels in func, bist and shift (L6, T11, T12 and T14); the lane from synthesis to GDS on the present RTL with its whole sign-off run (L9: no slew pin over the limit, open only on size, rtl and slack); the top from its netlist to GDS with its first whole sign-off run (T22: routed with no router marker; slack, electrical, clocks and levels miss); the first full pass at both levels, with the lane's second whole run (SIGNOFF OPEN), flat timing of both levels in func, shift and bist at SS and FF, power ratios and SRAM idle on the final databases, and every miss in `signoff/pending`; the top's global route without overflow (T14, design review R13); the update bus leaving its send register with no logic after it and the lanes' `upd_ready` registered at the top; the result bus and read data merged in lane order; the lane gate enables registered at the root; the project's own checks (floorplan figures, SLVT share, chains, clock gating, lane gates, flat timing and skew, power ratios, SRAM idle, IR drop, scan shift simulation, four-state simulation), each seen to fail on a bad input.
 
 Open:
-- Top after its first complete pass (T22). Setup misses by 247.2 ps at sign-off (118.2 ps at global route) on the nets that cross the row in one cycle (the ingress's broadcast bus into the lanes, the BIST addresses into lane 3, the slot select that drives all 96 `vec_data` registers, the lanes' results into the egress). The net into the lanes' `vec_in_first` is one INVx5 with a slew of 1.5 ns at lane 3's pin, which repair never saw because the lanes' views carry no slew limit on their pins; the flat check, which carries that slew into the lane, reads -474.0 ps. The constraints now set the 320 ps limit on the whole design, so that repair and sign-off's electrical check see those pins. Two runs of the top's global route since T22 have not beaten it: T23 from synthesis (-573.9 ps after the incremental route; with 60 um clock repeaters the lanes' clock pins came 171 ps later on the routed wires and the balance delayed every register by about 100 ps), T24 on T21's tree (-70.5 ps after repair on the estimate, -173.4 ps and hold -33.8 ps once the incremental route put the repair's 1,668 cells on wires). The incremental route after repair is where the estimate breaks. Hold repair's buffers on registers that also start setup-critical paths (`slot_valid`, `pin_dir`) cost setup. The ECO stage on the routed top was stopped in its scratch route (14,617 markers after the first iteration). The tree gives port register skew of 170.8 ps and 436 clock pins over 60 ps of slew at TT. Next: the slew limit alone from synthesis with the present tree stage, repeaters planned on the row's long nets before placement's repair, and a route of the repair's cells that is judged after the incremental route rather than before it.
+- Top after its first complete pass (T22). Setup misses by 247.2 ps at sign-off (118.2 ps at global route) on the nets that cross the row in one cycle (the ingress's broadcast bus into the lanes, the BIST addresses into lane 3, the slot select that drives all 96 `vec_data` registers, the lanes' results into the egress). The net into the lanes' `vec_in_first` is one INVx5 with a slew of 1.5 ns at lane 3's pin, which repair never saw because the lanes' views carry no slew limit on their pins; the flat check, which carries that slew into the lane, reads -474.0 ps. The constraints now set the 320 ps limit on the whole design, so that repair and sign-off's electrical check see those pins. Three runs of the top's global route since T22 have not beaten it: T25 with the slew limit alone (-125.4 ps; the lanes' pins fall from 1,308 to at most 552 ps of slew, but 50 pins stay over the limit, among them the error-buffer SRAMs' clock pins at 561 ps, which repair leaves alone), T23 from synthesis (-573.9 ps after the incremental route; with 60 um clock repeaters the lanes' clock pins came 171 ps later on the routed wires and the balance delayed every register by about 100 ps), T24 on T21's tree (-70.5 ps after repair on the estimate, -173.4 ps and hold -33.8 ps once the incremental route put the repair's 1,668 cells on wires). The incremental route after repair is where the estimate breaks. Hold repair's buffers on registers that also start setup-critical paths (`slot_valid`, `pin_dir`) cost setup. The ECO stage on the routed top was stopped in its scratch route (14,617 markers after the first iteration). The tree gives port register skew of 170.8 ps and 436 clock pins over 60 ps of slew at TT. Next: the error-buffer SRAMs' clock pins buffered in the tree stage, repeaters planned on the row's long nets before placement's repair, and a route of the repair's cells that is judged after the incremental route rather than before it.
 - Top timing. After global route T14 missed setup by 224.5 ps (TNS -35.1 ns) on the broadcast bus from the ingress into lanes 0, 2 and 3 and at lane 2's reset pin (-187.4 ps); repair stopped with `RSZ-0062`; hold was met (+4.4 ps). A probe of T14's global-routed database with placement parasitics put the cause in the clock tree and in single registers that serve the whole 782 um row: the lanes' clock pins spread by 107 ps, the top's registers ended about 40 ps after the lanes' on average, the gated branches' gates were clocked about 250 ps ahead of their registers, and the BIST, update and read-data buses crossed the row in one cycle. The present tree stage answers the first three (setup -101.9 ps after the tree on T14's scan database with the lane pin balance and the gate delay moved ahead of the gates, worst then the BIST write data into error-buffer SRAM B behind 17 hold buffers, which the SRAM clocking now addresses, then lane 3's BIST inputs and the update bus into lane 3). Lane port registers did not answer the fourth (runs T15 and T16, below). The first full run with the new tree stage (T17) and its repeats T18 and T19 diverged in global placement (`GPL-0305`) after the routability step. With the density penalty growing by at most 3% an iteration (70cd6b5), run T20 placed without divergence: -67.5 ps after scan and repair, -149.5 ps after the tree (TNS -6.84 ns, hold -26.8 ps, 7,308 hold buffers), where error-buffer SRAM B is still clocked 90 ps after the memory test register that drives its write data. T20's global route ended without overflow (548,431 um), and after repair on routed parasitics (`RSZ-0062` again) setup was -190.9 ps (TNS -17.5 ns) on the ingress's broadcast bus into lanes 3 and 0, against T14's -224.5 ps, and hold -4.2 ps. The top is therefore not routed in detail and has no GDS or whole sign-off run. Probes of T20's global route put the 190.9 ps in the clock: routed, the top's registers came 77 ps after the lanes' (826.7 against about 750 ps) and the ingress's another 63 ps later, while the egress's result clock gates, whose enable comes from the lanes, were clocked 230 ps ahead of their registers (the tree stage's hoist skips a gate whose branch holds a dummy load of the tree builder). Taking 71 ps of port delay out moved the miss from the lanes' inputs (-118.4 ps) to those gates (-220.9 ps), so both have to be answered together. The routed clock balance (above) answers both on T20's database (-110.7 ps before repair, TNS -5.1 ns against -24.1 ns), but it is off until the crash in the repair after it is understood. T21 (lane views from the routed lane) reached -86.6 ps after the tree.
 - Lane run L7 (the RTL of c9933e3, with the lane's reset register) is built from synthesis through global route at commit 84e0be3: 93,400 cells, setup -3.2 ps and hold +17.9 ps after the tree with 12,467 hold buffers, setup -1.2 ps and hold -0.3 ps after global route with no overflow, 59% utilization. Run L8 built it again from synthesis at 8b4a819 on a new machine and repeated every stage report of L7 to the last digit through global route. Run L9 built it a third time at 812f37e, repeated L8 through global route, and routed it with no marker in six iterations (1 h 47 min on 12 threads, 542,108 um of wire). Its whole sign-off run is described below.
 - Lane port registers. Runs T15 and T16 tried, for each lane, a copy of the last register of every bus that the top sends to all lanes and registers for the lane's returns (commit b99e4a9). Wherever the copies stood, the row's 450 to 550 um of wire either followed them into the lanes' port budget (T15, -175.6 ps after the tree) or came after the ingress's and the tracking controller's selection logic of about 625 ps ahead of them (T16, -179.0 ps after scan). The change was taken out again (e5f6e8b); a rework needs shorter selection logic ahead of the copies, since the vector latency bound leaves no cycle to add.
