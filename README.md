@@ -6,7 +6,7 @@ Clinker-VPE is a G.fast vectoring engine for one quarter of the band: 4 lines by
 
 <img src="runs/vpe_lane_l9_final.png" width="300" alt="vpe_lane routed and filled (run L9), banks in the north row, ports on the south edge">
 
-The design is not signed off. The RTL was frozen at commit 981a9be, and one change has followed with a reason from a run report: a register at the lane's reset pin, with one stage less in the top's reset pipeline (c9933e3, from run T11's report), which lane runs L7 to L9 have built from synthesis. Both levels have had their first complete pass, from RTL to GDS and a whole `signoff run` in every mode: the lane in run L9 (sources of 812f37e), whose second whole run reads SIGNOFF OPEN, open on size, rtl and slack only (setup -37.2 ps at SS on 6 endpoints, hold -0.9 ps at FF on one); the top in run T22 (T21's tree database, the global route stage of 68c6cfe, the final stage of 5a96006, sign-off configuration of c868f65), routed with no router marker, filled and streamed with the lanes' layout, whose whole run ended SIGNOFF FAIL (25 checks pass, drc and lvs among them; slack, electrical, clocks and levels miss, each in `signoff/pending`). The top's setup is -247.2 ps at SS (TNS -23.6 ns) on the nets that cross the 782 um row in one cycle; flat timing of both levels reads -474.0 ps there and 318.8 ps of clock skew across the hierarchy. The flat setup traces to the net into the lanes' `vec_in_first`, which reaches lane 3's pin with a slew of 1.5 ns that neither repair nor sign-off saw, since the lanes' views carry no slew limit; the top's constraints now set the 320 ps limit on the whole design (85e6433), and top synthesis now puts flops whose reset overrides their enable behind clock gates (96.5% of the top's flops at placement against 91.7% on T22). Runs T23 (from synthesis with those changes and three route changes) and T24 (T21's tree with the slew limit, 120 um repeaters and the resistance-aware route) ended global route at -573.9 and -173.4 ps against T22's -118.2 ps and were not routed; the route changes are not kept. Run T25, the present stage with the slew limit alone on T21's tree, ended at -125.4 ps (hold -0.78 ps) and was not routed either. The flow of this commit has therefore not been run end to end: T22's layout comes from the flow before 85e6433 (runs/top_layout.rst, runs T22 to T24).
+The design is not signed off. The RTL was frozen at commit 981a9be, and one change has followed with a reason from a run report: a register at the lane's reset pin, with one stage less in the top's reset pipeline (c9933e3, from run T11's report), which lane runs L7 to L9 have built from synthesis. Both levels have had their first complete pass, from RTL to GDS and a whole `signoff run` in every mode: the lane in run L9 (sources of 812f37e), whose second whole run reads SIGNOFF OPEN, open on size, rtl and slack only (setup -37.2 ps at SS on 6 endpoints, hold -0.9 ps at FF on one); the top in run T22 (T21's tree database, the global route stage of 68c6cfe, the final stage of 5a96006, sign-off configuration of c868f65), routed with no router marker, filled and streamed with the lanes' layout, whose whole run ended SIGNOFF FAIL (25 checks pass, drc and lvs among them; slack, electrical, clocks and levels miss, each in `signoff/pending`). A second whole run of T22 on the configuration and constraints of 160f808 (`signoff run signoff/vpe_top.toml -j 10`, 134 minutes) ended SIGNOFF OPEN: 27 checks pass, faults 5 of 5 and the record's 24 figures among them, and slack, clocks, electrical and levels fail only on their pending rows; under the slew limit that the constraints now set, 453 pins exceed 320 ps at SS (worst lane 3's `vec_in_first`, 1,535 ps). The top's setup is -247.2 ps at SS (TNS -23.6 ns) on the nets that cross the 782 um row in one cycle; flat timing of both levels reads -474.0 ps there and 318.8 ps of clock skew across the hierarchy. The flat setup traces to the net into the lanes' `vec_in_first`, which reaches lane 3's pin with a slew of 1.5 ns that neither repair nor sign-off saw, since the lanes' views carry no slew limit; the top's constraints now set the 320 ps limit on the whole design (85e6433), and top synthesis now puts flops whose reset overrides their enable behind clock gates (96.5% of the top's flops at placement against 91.7% on T22). Runs T23 (from synthesis with those changes and three route changes) and T24 (T21's tree with the slew limit, 120 um repeaters and the resistance-aware route) ended global route at -573.9 and -173.4 ps against T22's -118.2 ps and were not routed; the route changes are not kept. Run T25, the present stage with the slew limit alone on T21's tree, ended at -125.4 ps (hold -0.78 ps) and was not routed either. The flow of this commit has therefore not been run end to end: T22's layout comes from the flow before 85e6433 (runs/top_layout.rst, runs T22 to T24).
 
 ## Targets and results
 
@@ -31,7 +31,7 @@ Each figure names its run (runs/runs.rst) and the commit of that run. The README
 | top setup after global route | met at sign-off | -118.2 ps (TNS -4.72 ns), hold -0.08 ps, with 1,674 hold buffers; T25 (the present stage and constraints on T21's tree) -125.4 ps (TNS -5.27 ns, hold -0.78 ps); T24 -173.4 ps (hold -33.8 ps), T23 -573.9 ps | T22 global route stage, 68c6cfe; T25 at 42b459f; T23 and T24 (runs/top_layout.rst) |
 | top routing | no violation, no overflow | no overflow (551,608 um), 0 router markers after 8 iterations (486,416 um of wire); `signoff` routing passes | T22 detailed route, 68c6cfe |
 | top setup and hold, sign-off | met | setup -247.2 ps at SS in func and bist (452 endpoints, TNS -23.6 ns), -42.6 ps at TT; hold -21.0 ps at SS, -22.5 ps at FF (85 endpoints) | T22 whole sign-off run, c868f65 |
-| top slew, sign-off | 320 ps | 221 pins over at SS, 79 at TT and FF, worst 504.4 ps | T22 whole sign-off run, c868f65 |
+| top slew, sign-off | 320 ps | 453 pins over at SS, 268 at TT, 265 at FF, worst 1,535 ps at lane 3's `vec_in_first`, with the limit on the whole design; 221, 79 and 79 pins, worst 504.4 ps, under the former constraints, which did not count the lanes' pins | T22's second whole sign-off run, 160f808; first run, c868f65 |
 | top routing overflow | none | no overflow after the first pass of the global route (560,334 um); 40 tracks in 37 cells with 15% of the horizontal tracks kept back | T14 at 4053459 |
 | south channel, busiest cut | 369 wires (specification) | 534 nets along the channel at x = 337 um after scan (T11: 643) | T14, 4053459, `make congestion` |
 | lane utilization | 54% | 59.1% routed and filled | L9 final, own check `check-utilization` |
