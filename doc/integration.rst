@@ -18,7 +18,7 @@ Clocks and resets
 Test
 ----
 
-``test_mode`` and ``scan_en`` are held high for scan shift and low otherwise. ``test_mode`` keeps both internal resets released, and ``scan_en`` opens all clock gates. The block has 96 scan chains of at most 500 flops each, 16 of the top and 20 for each lane, and every chain stays within one clock domain. Chain 15 is clocked by ``clk_reg`` and every other chain by ``clk_core``.
+``test_mode`` stays high through shift and capture, ``scan_en`` is high in shift only, and both change only while both resets are asserted. ``test_mode`` keeps both internal resets released, and ``scan_en`` opens all clock gates. The block has 96 scan chains of at most 500 flops each, 16 of the top and 20 for each lane, and every chain stays within one clock domain. Chain 15 is clocked by ``clk_reg`` and every other chain by ``clk_core``.
 
 The memory test runs at the functional clock with ``scan_en`` and ``test_mode`` low. It is started and read through the register port (BIST_CONTROL, STATUS and BIST_RESULT) and needs no test pins of the chip.
 

@@ -132,19 +132,19 @@ Downstream vectors are multiplied by the tone's precoder and upstream vectors by
 
 Results leave in the order in which their vectors were transferred, over both directions together. The result of a downstream vector is presented on ``ds_out`` and the result of an upstream vector on ``us_out``, with ``_first`` copied from the input. Because the order is shared, a stalled output also holds back results of the other direction. An output keeps valid, first and data stable until the transfer, and a new result can be presented at the edge of a transfer. ``ds_out_ready`` and ``us_out_ready`` act in the same cycle. Nothing else in the engine responds to an input within the cycle.
 
-With the output ready high, a result leaves 16 cycles after its vector, counted from the edge that transfers the vector to the edge that transfers the result. The bound is 16. A vector that would reach its lane fewer than four cycles after the lane's previous vector, as after a short symbol ended by ``_first``, waits up to three cycles more.
+With the output ready high, a result leaves 16 cycles after its vector, counted from the edge that transfers the vector to the edge that transfers the result. The bound is 16. A vector that would reach its lane fewer than four cycles after the lane's previous vector, as after a short symbol ended by ``_first``, waits up to six cycles more. With the output ready high, every result leaves within 22 cycles of its vector.
 
 The input readies are low while the core is in reset, while the lanes initialize their coefficients, from the start of a memory test until its end, while the output buffer has no free entry, and while the ingress is serving the other direction.
 
 Direction changes
 ~~~~~~~~~~~~~~~~~
 
-The ingress serves one direction at a time, and at most one of ``ds_in_ready`` and ``us_in_ready`` is high in any cycle. It turns to the other direction when a vector waits there (valid high and ready low) and either the served direction has just transferred tone 511 or the served input offers no vector. Each direction keeps its tone count across a change. A direction resumed without ``_first`` continues its count, and one resumed with ``_first`` starts again at tone 0. An incomplete symbol followed by a symbol of the other direction therefore does not deadlock the ingress. After a reset, while neither direction has had a vector with ``_first``, it also turns whenever a vector waits on the other input. While the other direction waits, the served ready may fall on alternate cycles before tone 511, so that the change follows the end of the symbol.
+The ingress serves one direction at a time, and at most one of ``ds_in_ready`` and ``us_in_ready`` is high in any cycle. It turns to the other direction when a vector waits there (valid high and ready low) and either the served direction has just transferred tone 511 or the served input offers no vector. When the served input offers no vector and a vector waits on the other input, that input's ready rises within four cycles unless another condition for a low ready holds. Each direction keeps its tone count across a change. A direction resumed without ``_first`` continues its count, and one resumed with ``_first`` starts again at tone 0. An incomplete symbol followed by a symbol of the other direction therefore does not deadlock the ingress. After a reset, while neither direction has had a vector with ``_first``, it also turns whenever a vector waits on the other input. While the other direction waits, the served ready may fall on alternate cycles before tone 511, so that the change follows the end of the symbol.
 
 Error stream
 ------------
 
-``err_data`` holds one sample as {flag[38], exponent[37:32], Q[31:16], I[15:0]}. I and Q are two's complement and the exponent is unsigned. The flag is clear for a line and tone that must not be corrected. A report has 2048 samples in tone order, with lines 0 to 3 of each tone, and ``err_first`` marks sample 0. The matrix bit and probe codes in REPORT_SETUP are latched at the transfer of the ``err_first`` sample and belong to that report. REPORT_SETUP can be rewritten for the next report while this one is processed. A sample with ``err_first`` that arrives before a report is complete restarts the fill of that report, and the samples before it are discarded.
+``err_data`` holds one sample as {flag[38], exponent[37:32], Q[31:16], I[15:0]}. I and Q are two's complement and the exponent is unsigned. The flag is clear for a line and tone that must not be corrected. A report has 2048 samples in tone order, with lines 0 to 3 of each tone, and ``err_first`` marks sample 0. The matrix bit and probe codes in REPORT_SETUP are latched at the transfer of the ``err_first`` sample and belong to that report. REPORT_SETUP can be rewritten for the next report while this one is processed. A sample with ``err_first`` that arrives before a report is complete restarts the fill of that report, and the samples before it are discarded. After a complete report, samples are dropped until one with ``err_first`` arrives.
 
 A complete report is processed while CONTROL bit 0 is set. The tones are taken in order, a tone whose four flags are all clear is skipped, and the update of tone t goes to lane t mod 4. Complete reports wait while CONTROL bit 0 is clear. The buffer holds one report being filled and one complete report.
 
@@ -153,7 +153,7 @@ A complete report is processed while CONTROL bit 0 is set. The tones are taken i
 Register port
 -------------
 
-An access is a four-phase handshake on ``clk_reg``. The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable. The engine performs the access and raises ``reg_ack``, and for a read ``reg_rdata`` holds the value while ``reg_ack`` is high. The host then drops ``reg_req``, and the engine drops ``reg_ack``. The host raises a new request only after ``reg_ack`` is low. Addresses from 0x8000 up are served in the ``clk_reg`` domain. All other addresses cross to the core clock. Unused addresses read 0 and ignore writes, and every access is acknowledged.
+An access is a four-phase handshake on ``clk_reg``. The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable. The engine performs the access and raises ``reg_ack``, and for a read ``reg_rdata`` holds the value while ``reg_ack`` is high. The host then drops ``reg_req``, and the engine drops ``reg_ack``. The host raises a new request only after ``reg_ack`` is low. Addresses from 0x8000 up are served in the ``clk_reg`` domain. All other addresses cross to the core clock. A read returns the value that the register held in one core cycle between the request and the acknowledge. Unused addresses read 0 and ignore writes, and every access is acknowledged.
 
 Register map
 ~~~~~~~~~~~~
@@ -233,7 +233,7 @@ Register map
      -
      - [0] core in reset. Served on ``clk_reg``.
 
-Writes to read-only registers are ignored, and write-only registers read 0. The core registers and counters return to their reset values on a core reset. PORT_STATUS follows ``rst_core_n`` through a synchronizer and is the only register that answers while the core is in reset.
+Writes to read-only registers are ignored, and write-only registers read 0. Bits outside a register's fields read 0 and ignore writes. The core registers and counters return to their reset values on a core reset. PORT_STATUS follows ``rst_core_n`` through a synchronizer and is the only register that answers while the core is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -274,14 +274,14 @@ Writes to read-only registers are ignored, and write-only registers read 0. The 
 Coefficient access
 ~~~~~~~~~~~~~~~~~~
 
-Each lane has a staging register of 16 coefficient words. COEF_SELECT picks the tone t, and so the lane t mod 4 whose staging register COEF_DATA reaches, and the matrix (0 for the precoder, 1 for the post-compensation inverse). Writing 1 to COEF_COMMAND bit 0 loads the four rows of the selected tone and matrix into staging. Writing 1 to bit 1 commits staging to those four rows in one bank write. A command with both bits set performs the load, and one with neither completes at once with no effect. COEF_DATA accesses and commands are acknowledged when the lane has finished them. A matrix is read by a load followed by 16 COEF_DATA reads, and written by 16 COEF_DATA writes, or a load and some writes, followed by a commit. The staging register is not reset and keeps its contents when COEF_SELECT changes to another tone of the same lane.
+Each lane has a staging register of 16 coefficient words. COEF_SELECT picks the tone t, and so the lane t mod 4 whose staging register COEF_DATA reaches, and the matrix (0 for the precoder, 1 for the post-compensation inverse). Writing 1 to COEF_COMMAND bit 0 loads the four rows of the selected tone and matrix into staging. Writing 1 to bit 1 commits staging to those four rows in one bank write. A command with both bits set performs the load, and one with neither completes at once with no effect. COEF_DATA accesses and commands are acknowledged when the lane has finished them. A matrix is read by a load followed by 16 COEF_DATA reads, and written by 16 COEF_DATA writes, or a load and some writes, followed by a commit. The staging register is not reset, a memory test leaves it unchanged, and it keeps its contents when COEF_SELECT changes to another tone of the same lane.
 
 Coefficient accesses share the update bus with the tracking controller. The register file takes the bus only between two requests. Coefficient accesses wait without acknowledge while a lane initializes, and during a memory test as listed under requests that meet.
 
 Memory test
 ~~~~~~~~~~~
 
-Writing 1 to BIST_CONTROL bit 0 starts a March C- test of all 18 macros at the core clock. The test first drains the engine. The inputs stop accepting vectors and error samples, vectors and updates already in the lanes complete, and results wait in the output buffer for their outputs to be ready. Once the engine is quiet the test runs, then every lane writes identity coefficients, and the error buffer and request queues are emptied. STATUS bit 1 is high from the start until the end, and bit 2 rises at the end. BIST_RESULT is cleared at the start and holds the fail bits from the end of the test.
+Writing 1 to BIST_CONTROL bit 0 starts a March C- test of all 18 macros at the core clock. The test first drains the engine. The inputs stop accepting vectors and error samples, and vectors and updates already in the lanes complete. Results in the output buffer are kept through the test and leave when their outputs are ready. The test does not wait for them. Once the engine is quiet the test runs, then every lane writes identity coefficients, and the error buffer and request queues are emptied. STATUS bit 1 is high from the start until the end, and bit 2 rises at the end. BIST_RESULT is cleared at the start and holds the fail bits from the end of the test.
 
 Requests that meet
 ------------------
@@ -334,7 +334,7 @@ Resets
 
 The two resets act independently. A reset is asserted asynchronously and released synchronously inside the engine.
 
-A core reset takes effect at the first ``clk_core`` edge after ``rst_core_n`` falls, and from then on the input readies and ``err_ready`` are low. A core reset alone drops all vectors, samples and updates in flight, including any transferred at that edge, and empties the error buffer and the request queues. It returns the core registers and counters to their reset values and rewrites identity into every coefficient bank. ``ds_in_ready`` and ``us_in_ready`` stay low until the identity write has ended, and rise within 300 ``clk_core`` cycles of the release of ``rst_core_n``. A vector offered in the first cycle that ready is high is transferred, and it is kept only if it has ``_first`` set. Vectors are accepted and dropped in that way until a vector with ``_first`` arrives, on either input, under the direction rule. ``err_ready`` rises a few cycles after the release, and samples are dropped until one with ``err_first`` arrives. Register accesses to core addresses complete once the core has left reset, and coefficient accesses once the identity write has ended.
+A core reset takes effect at the first ``clk_core`` edge after ``rst_core_n`` falls, and from then on the input readies and ``err_ready`` are low. A core reset alone drops all vectors, samples and updates in flight, including any transferred at that edge, and empties the error buffer and the request queues. It returns the core registers and counters to their reset values and rewrites identity into every coefficient bank. ``ds_in_ready`` and ``us_in_ready`` stay low until the identity write has ended, and rise within 300 ``clk_core`` cycles of the release of ``rst_core_n``. A vector offered in the first cycle that ready is high is transferred, and it is kept only if it has ``_first`` set. Each input's vectors are accepted and dropped in that way until that input transfers a vector with ``_first``. ``err_ready`` rises within 16 ``clk_core`` cycles of the release, and samples are dropped until one with ``err_first`` arrives. Register accesses to core addresses complete once the core has left reset, and coefficient accesses once the identity write has ended.
 
 A register reset alone leaves the core running. ``reg_ack`` is low during the reset. An access that was in progress ends without acknowledge, and a write that had already reached the core may or may not have taken effect. The core side finishes that access and drops its acknowledge. After the release, the port issues nothing until it has seen the core side idle for two ``clk_reg`` cycles, so a new access never takes the acknowledge of the old one. A request that is high in the first cycle after the release is served as a new access.
 

@@ -204,7 +204,7 @@ Cycle 0 begins at the edge that transfers the vector at the input port, and the 
    * - 15
      - Output register. The result is presented at the output port.
 
-With the output ready high, the result leaves at the edge that ends cycle 15, which is 16 cycles after the input transfer and meets the bound of 16. Each lane receives one vector in four cycles at most, and a lane does not stall a vector, because precoding has priority on the banks and on the MAC array. Consecutive tones go to different lanes. When a ``_first`` flag ends a short symbol, or the direction changes after an incomplete symbol, the next vector can be due at a lane that received one fewer than four cycles before. The ingress then holds it in a small buffer until four cycles have passed, and the input ready falls while that buffer drains. Such a vector meets contention for its lane and waits up to three cycles, so its latency can reach 19 cycles.
+With the output ready high, the result leaves at the edge that ends cycle 15, which is 16 cycles after the input transfer and meets the bound of 16. Each lane receives one vector in four cycles at most, and a lane does not stall a vector, because precoding has priority on the banks and on the MAC array. Consecutive tones go to different lanes. When a ``_first`` flag ends a short symbol, or the direction changes after an incomplete symbol, the next vector can be due at a lane that received one fewer than four cycles before. The ingress then holds it in a small buffer until four cycles have passed, and the input ready falls while that buffer drains. Such a vector meets contention for its lane and waits up to six cycles more, so its latency can reach 22 cycles.
 
 Update pipeline
 ~~~~~~~~~~~~~~~
@@ -336,7 +336,7 @@ Processing reads both SRAMs at line bit 0 and then at line bit 1. A tone then ta
 Memory test
 ~~~~~~~~~~~
 
-The memory BIST runs March C- at speed on all 18 macros: up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), up(r0). That is 10 operations a word, 2,560 for a coefficient bank and 20,480 for an error-buffer SRAM. The controller steps through the 2048 error-buffer addresses and runs the coefficient banks in parallel on the first 256 addresses of each element. Each macro sees a complete March C- in its address order. The test takes about 20,500 cycles plus the drain before it and the identity write after it. Every bit of a written word equals the background value, and a checked read that differs sets the sticky fail bit of that macro.
+The memory BIST runs March C- at speed on all 18 macros: up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), up(r0). That is 10 operations a word, 2,560 for a coefficient bank and 20,480 for an error-buffer SRAM. The controller steps through the 2048 error-buffer addresses and runs the coefficient banks in parallel on the first 256 addresses of each element. Each macro sees a complete March C- in its address order. The march takes 20,480 cycles, and from an idle engine STATUS bit 1 falls within 20,900 cycles of the start. Every bit of a written word equals the background value, and a checked read that differs sets the sticky fail bit of that macro.
 
 Clocks, resets and modes
 ------------------------
