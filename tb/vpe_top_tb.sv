@@ -236,6 +236,7 @@ module vpe_top_tb;
     vector_t data;
     longint not_before;
     bit require_latest;
+    bit at_tone_511;
   } vector_item_t;
 
   typedef struct {
@@ -277,6 +278,9 @@ module vpe_top_tb;
   bit stalled [2];
   vector_t stalled_data [2];
   logic stalled_first [2];
+  longint transfer_edge [2];
+  longint tone_511_edge [2];
+  longint late_offer_edge [2];
 
   // vector statistics
   longint vectors_accepted = 0;
@@ -348,22 +352,32 @@ module vpe_top_tb;
   longint bist_block_until = 0;
 
   // core clock domain
+  // A reset pulse that falls and rises between two edges acts at the next edge, so that edge counts as
+  // one in reset.
   longint cycle = 0;
   int core_reset_edges = 0;
   longint core_release_edge = 0;
   bit ready_since_release = 0;
+  bit core_reset_fell = 0;
+  bit release_after_one_edge = 0;
+
+  always @(negedge rst_core_n)
+    core_reset_fell = 1;
 
   always @(posedge clk_core) begin
     cycle = cycle + 1;
-    if (!rst_core_n) begin
+    release_after_one_edge = 0;
+    if (!rst_core_n || core_reset_fell) begin
       core_reset_edges++;
     end else begin
       if (core_reset_edges > 0) begin
         core_release_edge = cycle;
         ready_since_release = 0;
+        release_after_one_edge = core_reset_edges == 1;
       end
       core_reset_edges = 0;
     end
+    core_reset_fell = 0;
     check_reset_outputs();
     monitor_outputs();
     check_direction_rule();
@@ -435,7 +449,7 @@ module vpe_top_tb;
     end
     foreach (order[i])
       check_output(order[i], first[order[i]], data[order[i]]);
-    if (core_reset_edges == 2) begin
+    if (core_reset_edges == 2 || release_after_one_edge) begin
       expected.delete();
       contended_in_flight = 0;
     end
@@ -498,16 +512,16 @@ module vpe_top_tb;
   endfunction
 
   // direction changes
-  // The ingress turns only after tone 511 or when the served input offers no vector. Since its readies are
-  // registered, a turn after tone 511 is due only for a vector that already waited at the edge before, and
-  // a turn is judged against the served input's valid from the edge before its last transfer.
+  // The ingress turns only after tone 511 or when the served input offers no vector. A vector that waits on
+  // the other input at the edge that transfers tone 511 makes the turn due, even one first offered in the
+  // cycle before that edge. A turn before tone 511 is judged against the served input's valid from the edge
+  // before its last transfer.
   int served = -1;
   longint served_edge = 0;
   bit served_tone_511 = 0;
   bit turn_due = 0;
   bit offered_throughout [2];
   logic valid_before [2];
-  logic waiting_before [2];
 
   function automatic void check_direction_rule();
     logic ready [2];
@@ -530,17 +544,15 @@ module vpe_top_tb;
           served = d;
           served_edge = cycle;
           served_tone_511 = synced[d] && !presented[d].first && tone_count[d] == 510;
-          turn_due = served_tone_511 && in_valid[other] && !ready[other] && waiting_before[other];
+          turn_due = served_tone_511 && in_valid[other] && !ready[other];
           offered_throughout[d] = valid_before[d];
         end else if (!in_valid[d]) begin
           offered_throughout[d] = 0;
         end
       end
     end
-    for (int d = 0; d < 2; d++) begin
+    for (int d = 0; d < 2; d++)
       valid_before[d] = in_valid[d];
-      waiting_before[d] = in_valid[d] && !ready[d];
-    end
   endfunction
 
   // inputs
@@ -563,6 +575,9 @@ module vpe_top_tb;
     tone = item.first ? 0 : (tone_count[d] + 1) % 512;
     synced[d] = 1;
     tone_count[d] = tone;
+    transfer_edge[d] = cycle;
+    if (tone == 511)
+      tone_511_edge[d] = cycle;
     lane = tone % 4;
     entry.dir = d;
     entry.first = item.first;
@@ -594,8 +609,14 @@ module vpe_top_tb;
     busy = in_valid[d] && !ready;
     if (busy)
       return;
-    if (items[d].size() > 0 && items[d][0].not_before <= cycle + 1 && random_below(100) >= in_gap_percent[d]) begin
+    // An item marked at_tone_511 is first offered in the cycle that ends with the edge that can transfer
+    // tone 511 of the other direction.
+    if (items[d].size() > 0 && items[d][0].not_before <= cycle + 1
+        && (!items[d][0].at_tone_511 || (transfer_edge[1 - d] == cycle && tone_count[1 - d] == 510))
+        && random_below(100) >= in_gap_percent[d]) begin
       item = items[d].pop_front();
+      if (item.at_tone_511)
+        late_offer_edge[d] = cycle + 1;
       presented[d] <= item;
       in_valid[d] <= 1'b1;
       in_first[d] <= item.first;
@@ -757,10 +778,28 @@ module vpe_top_tb;
   int reg_reset_edges = 0;
   int core_reset_reg_edges = 0;
   longint reg_cycle = 0;
+  bit reg_reset_fell = 0;
+  bit reg_reset_now = 0;
+  bit reg_port_started = 0;
+  bit ack_low_due = 0;
+  bit host_direct = 0;
+
+  // As in the core domain, a pulse between two edges counts as one edge in reset. reg_ack must be low after
+  // every edge in reset, which the next edge sees. The check starts once the first reset has ended, since
+  // a random start gives the first edges no defined reg_ack.
+  always @(negedge rst_reg_n)
+    reg_reset_fell = 1;
 
   always @(posedge clk_reg) begin
     reg_cycle++;
-    if (!rst_reg_n)
+    if (ack_low_due && reg_ack)
+      fail("reg_ack 1 after a clk_reg edge in register reset, expected 0");
+    reg_reset_now = !rst_reg_n || reg_reset_fell;
+    reg_reset_fell = 0;
+    if (!reg_reset_now)
+      reg_port_started = 1;
+    ack_low_due = reg_reset_now && reg_port_started;
+    if (reg_reset_now)
       reg_reset_edges++;
     else
       reg_reset_edges = 0;
@@ -768,54 +807,55 @@ module vpe_top_tb;
       core_reset_reg_edges++;
     else
       core_reset_reg_edges = 0;
-    if (reg_reset_edges >= 3 && reg_ack)
-      fail("reg_ack 1 in register reset, expected 0");
-    case (host_state)
-      HOST_IDLE: begin
-        if (reg_ack && reg_reset_edges == 0)
-          fail("reg_ack 1 with no request outstanding");
-        host_start();
-      end
-      HOST_WAIT_ACK: begin
-        reg_wait++;
-        if (reg_reset_edges > 0 && abort_on_register_reset) begin
-          reg_req <= 1'b0;
-          host_finish(1'b1, 'x);
-        end else if (reg_ack && reg_reset_edges == 0) begin
-          if (reg_current.addr < ADDR_PORT_STATUS && core_reset_reg_edges >= 4)
-            fail($sformatf("reg_ack for address %h while the core is in reset", reg_current.addr));
-          reg_req <= 1'b0;
-          reg_results.push_back(reg_rdata);
-          reg_ack_cycle.push_back(cycle);
-          host_state = HOST_WAIT_RELEASE;
-          reg_wait = 0;
-        end else if (reg_wait > reg_timeout) begin
-          fail($sformatf("no reg_ack for %s of address %h after %0d register cycles",
-                         reg_current.write ? "a write" : "a read", reg_current.addr, reg_wait));
-          reg_req <= 1'b0;
-          host_finish(1'b1, 'x);
-        end
-      end
-      HOST_WAIT_RELEASE: begin
-        reg_wait++;
-        if (reg_reset_edges > 0) begin
-          host_state = HOST_IDLE;
-          reg_aborted.push_back(1'b0);
-          reg_completed++;
-        end else if (!reg_ack) begin
-          host_state = HOST_IDLE;
-          reg_aborted.push_back(1'b0);
-          reg_completed++;
+    // the sequence drives the port itself while host_direct is set
+    if (!host_direct) begin
+      case (host_state)
+        HOST_IDLE: begin
+          if (reg_ack && reg_reset_edges == 0)
+            fail("reg_ack 1 with no request outstanding");
           host_start();
-        end else if (reg_wait > 100) begin
-          fail($sformatf("reg_ack still 1 %0d register cycles after reg_req fell", reg_wait));
-          host_state = HOST_IDLE;
-          reg_aborted.push_back(1'b0);
-          reg_completed++;
         end
-      end
-      default: host_state = HOST_IDLE;
-    endcase
+        HOST_WAIT_ACK: begin
+          reg_wait++;
+          if (reg_reset_edges > 0 && abort_on_register_reset) begin
+            reg_req <= 1'b0;
+            host_finish(1'b1, 'x);
+          end else if (reg_ack && reg_reset_edges == 0) begin
+            if (reg_current.addr < ADDR_PORT_STATUS && core_reset_reg_edges >= 4)
+              fail($sformatf("reg_ack for address %h while the core is in reset", reg_current.addr));
+            reg_req <= 1'b0;
+            reg_results.push_back(reg_rdata);
+            reg_ack_cycle.push_back(cycle);
+            host_state = HOST_WAIT_RELEASE;
+            reg_wait = 0;
+          end else if (reg_wait > reg_timeout) begin
+            fail($sformatf("no reg_ack for %s of address %h after %0d register cycles",
+                           reg_current.write ? "a write" : "a read", reg_current.addr, reg_wait));
+            reg_req <= 1'b0;
+            host_finish(1'b1, 'x);
+          end
+        end
+        HOST_WAIT_RELEASE: begin
+          reg_wait++;
+          if (reg_reset_edges > 0) begin
+            host_state = HOST_IDLE;
+            reg_aborted.push_back(1'b0);
+            reg_completed++;
+          end else if (!reg_ack) begin
+            host_state = HOST_IDLE;
+            reg_aborted.push_back(1'b0);
+            reg_completed++;
+            host_start();
+          end else if (reg_wait > 100) begin
+            fail($sformatf("reg_ack still 1 %0d register cycles after reg_req fell", reg_wait));
+            host_state = HOST_IDLE;
+            reg_aborted.push_back(1'b0);
+            reg_completed++;
+          end
+        end
+        default: host_state = HOST_IDLE;
+      endcase
+    end
   end
 
   // random address between accesses
@@ -862,10 +902,12 @@ module vpe_top_tb;
       stalled[d] = 0;
       stalled_first[d] = 1'b0;
       stalled_data[d] = '0;
+      transfer_edge[d] = -1;
+      tone_511_edge[d] = -1;
+      late_offer_edge[d] = -1;
       presented[d] = '{default: '0};
       offered_throughout[d] = 0;
       valid_before[d] = 1'b0;
-      waiting_before[d] = 1'b0;
     end
     for (int lane = 0; lane < 4; lane++)
       lane_last[lane] = -100;
@@ -924,6 +966,34 @@ module vpe_top_tb;
     read_register(addr, data);
     if ((data & mask) !== (value & mask))
       fail($sformatf("%s: reg_rdata %h from address %h, expected %h under mask %h", what, data, addr, value, mask));
+  endtask
+
+  // direct register port
+  task automatic direct_start(bit write, logic [15:0] addr, logic [31:0] data);
+    reg_write <= write;
+    reg_addr <= addr;
+    reg_wdata <= data;
+    reg_req <= 1'b1;
+  endtask
+
+  task automatic direct_finish(output logic [31:0] data, output bit acknowledged);
+    acknowledged = 0;
+    data = 'x;
+    for (int wait_cycles = 0; wait_cycles < 400 && !acknowledged; wait_cycles++) begin
+      @(posedge clk_reg);
+      if (reg_ack) begin
+        acknowledged = 1;
+        data = reg_rdata;
+      end
+    end
+    reg_req <= 1'b0;
+    for (int wait_cycles = 0; reg_ack; wait_cycles++) begin
+      if (wait_cycles == 100) begin
+        fail("reg_ack still 1 100 register cycles after reg_req fell");
+        break;
+      end
+      @(posedge clk_reg);
+    end
   endtask
 
   task automatic write_step(logic [15:0] value);
@@ -1037,6 +1107,15 @@ module vpe_top_tb;
     rst_core_n = 1'b1;
   endtask
 
+  // a pulse that falls after a rising edge of clk_core and rises before the next one
+  task automatic pulse_core_reset(int delay_ps, int width_ps);
+    @(posedge clk_core);
+    #(delay_ps * 1ps);
+    rst_core_n = 1'b0;
+    #(width_ps * 1ps);
+    rst_core_n = 1'b1;
+  endtask
+
   // stimulus
   function automatic void push_symbol(int d, int first_tone, int count, longint not_before = 0);
     vector_item_t item;
@@ -1045,6 +1124,20 @@ module vpe_top_tb;
       item.data = random_vector();
       item.not_before = not_before;
       item.require_latest = 0;
+      item.at_tone_511 = 0;
+      items[d].push_back(item);
+    end
+  endfunction
+
+  // a symbol whose tone 0 is first offered in the cycle that ends with the other direction's tone 511
+  function automatic void push_symbol_at_tone_511(int d, int count);
+    vector_item_t item;
+    for (int i = 0; i < count; i++) begin
+      item.first = i == 0;
+      item.data = random_vector();
+      item.not_before = 0;
+      item.require_latest = 0;
+      item.at_tone_511 = i == 0;
       items[d].push_back(item);
     end
   endfunction
@@ -1124,6 +1217,7 @@ module vpe_top_tb;
       item.data = edge_vector(latest(d, t));
       item.not_before = 0;
       item.require_latest = 0;
+      item.at_tone_511 = 0;
       items[d].push_back(item);
     end
   endfunction
@@ -1551,6 +1645,35 @@ module vpe_top_tb;
     end
   endfunction
 
+  // Core reset while a read of STEP returns. The pulse falls 23 to 33 ns after reg_req rises at a falling
+  // edge of clk_reg, which spans the time from the core side's acknowledge to the load of reg_rdata. The
+  // read must complete with the value from before the reset or the one after it.
+  task automatic read_across_core_reset();
+    logic [31:0] data;
+    bit acknowledged;
+    int delay_ps;
+    for (int offset = 0; offset <= 40; offset++) begin
+      delay_ps = 23000 + 250 * offset;
+      write_step(16'h1234);
+      host_direct = 1;
+      @(negedge clk_reg);
+      direct_start(0, ADDR_STEP, '0);
+      #(delay_ps * 1ps);
+      rst_core_n = 1'b0;
+      #1.2ns;
+      rst_core_n = 1'b1;
+      direct_finish(data, acknowledged);
+      host_direct = 0;
+      core_reset_model();
+      if (!acknowledged)
+        fail($sformatf("no reg_ack for a read of STEP with a core reset %0d ps after reg_req rose", delay_ps));
+      else if (data !== 32'h0000_1234 && data !== 32'h0)
+        fail($sformatf("read of STEP with a core reset %0d ps after reg_req rose gave %h, expected 00001234 or 00000000",
+                       delay_ps, data));
+    end
+    expect_register(ADDR_ID, '1, ID_VALUE, "ID after reads cut by core resets");
+  endtask
+
   // core reset alone
   task automatic test_core_reset();
     longint accepted_before;
@@ -1559,6 +1682,7 @@ module vpe_top_tb;
     bit aborted;
     longint base;
     int target;
+    matrix_t rotation;
     start_up();
     write_step(16'd8192);
     write_setup(0, random_codes());
@@ -1647,6 +1771,94 @@ module vpe_top_tb;
     push_report();
     wait_reports_completed(target);
     final_check();
+
+    // Pulses between two edges of clk_core. Tone 0 holds a rotation, and a _first vector is offered from the
+    // release on. It must wait for the identity write and come back multiplied by identity.
+    rotation = '0;
+    for (int r = 0; r < 4; r++)
+      rotation = set_coef(rotation, r, (r + 1) % 4, ONE, 0);
+    stage(0, 0, rotation);
+    for (int trial = 0; trial < 4; trial++) begin
+      commit(0, 1'(trial % 2));
+      pulse_core_reset(20 + 33 * trial, (trial == 1) ? 700 : 5 + 150 * trial);
+      push_symbol(trial % 2, 0, 1);
+      core_cycles(3);
+      core_reset_model();
+      wait_vectors_done();
+      wait_initialized();
+    end
+
+    // results in flight, with no vector offered from a few cycles before the pulse
+    for (int trial = 0; trial < 3; trial++) begin
+      push_symbol(0, 0, 48);
+      wait_inputs_sent(0);
+      core_cycles(2 + trial);
+      pulse_core_reset(40 + 40 * trial, 5 + 340 * trial);
+      core_cycles(3);
+      core_reset_model();
+      core_cycles(30);
+      wait_initialized();
+    end
+
+    // reports cut at a different cycle each time, after which no update may be counted
+    for (int trial = 0; trial < 8; trial++) begin
+      write_step(16'd8192);
+      write_setup(0, random_codes());
+      write_control(1);
+      flag_all();
+      make_report(16000, 0, 2);
+      target = reports_completed + 1;
+      push_report();
+      wait_reports_completed(target);
+      core_cycles(150 + trial);
+      pulse_core_reset(20 + 13 * trial, 5 + 90 * trial);
+      core_cycles(3);
+      core_reset_model();
+      wait_initialized();
+      expect_register(ADDR_UPDATE_COUNT, '1, 32'd0, "UPDATE_COUNT after a reset pulse in a report");
+      expect_register(ADDR_DROP_COUNT, '1, 32'd0, "DROP_COUNT after a reset pulse in a report");
+    end
+
+    read_across_core_reset();
+    final_check();
+  endtask
+
+  // Register reset while the acknowledge of a read of STEP crosses back. The reset falls before edge n + 1,
+  // where n is the given number of edges after reg_req rose, and the host drops its request with it. A short
+  // pulse rises again before that edge (mode 0 and 1), and a long reset is released at a falling edge
+  // three edges later (mode 2). In modes 0 and 2 a read of ID follows at once, and in mode 1 after six
+  // edges with no request. That read must get its own acknowledge and the ID.
+  task automatic reg_reset_across_ack(int edges, int before_ps, int width_ps, int mode);
+    logic [31:0] data;
+    bit acknowledged;
+    @(posedge clk_reg);
+    direct_start(0, ADDR_STEP, '0);
+    reg_cycles(edges);
+    #((10000 - before_ps) * 1ps);
+    rst_reg_n = 1'b0;
+    reg_req = 1'b0;
+    if (mode == 2) begin
+      reg_cycles(3);
+      @(negedge clk_reg);
+    end else begin
+      #(width_ps * 1ps);
+    end
+    rst_reg_n = 1'b1;
+    @(posedge clk_reg);
+    if (mode == 1) begin
+      reg_cycles(1);
+      for (int wait_cycles = 0; wait_cycles < 6; wait_cycles++) begin
+        @(posedge clk_reg);
+        if (reg_ack)
+          fail("reg_ack 1 with reg_req low after a register reset");
+      end
+    end
+    direct_start(0, ADDR_ID, '0);
+    direct_finish(data, acknowledged);
+    if (!acknowledged || data !== ID_VALUE)
+      fail($sformatf("read of ID after a register reset %0d edges into a read of STEP (mode %0d) gave %h, expected %h",
+                     edges, mode, data, ID_VALUE));
+    reg_cycles(4);
   endtask
 
   // register reset alone
@@ -1714,6 +1926,13 @@ module vpe_top_tb;
     wait_reports_completed(1);
     wait_vectors_done();
     final_check();
+
+    // resets while an acknowledge crosses back
+    write_step(16'h1234);
+    host_direct = 1;
+    for (int trial = 0; trial < 18; trial++)
+      reg_reset_across_ack(2 + trial % 3, (trial < 9) ? 2500 : 3800, (trial < 9) ? 10 : 1500, (trial / 3) % 3);
+    host_direct = 0;
   endtask
 
   // backpressure
@@ -1773,6 +1992,18 @@ module vpe_top_tb;
     push_symbol(0, 0, 512);
     push_symbol(1, 0, 512);
     wait_vectors_done();
+
+    // The other input is first offered in the cycle that ends with the edge of tone 511, with more vectors
+    // of the served direction behind it, so the next transfer must be the newly waiting vector.
+    for (int d = 0; d < 2; d++) begin
+      push_symbol(d, 0, 512);
+      push_symbol(d, 0, 64);
+      push_symbol_at_tone_511(1 - d, 512);
+      wait_vectors_done();
+      if (late_offer_edge[1 - d] != tone_511_edge[d])
+        fail($sformatf("%s tone 0 first offered at cycle %0d, not at the edge of %s tone 511 (cycle %0d)",
+                       port_name(1 - d), late_offer_edge[1 - d], port_name(d), tone_511_edge[d]));
+    end
 
     // incomplete symbols
     push_symbol(0, 0, 100);
@@ -1861,6 +2092,28 @@ module vpe_top_tb;
     if (stream_left < 100)
       fail($sformatf("%0d vectors of the stream left at the register reset release, so the commit may not have been held across it",
                      stream_left));
+  endtask
+
+  // Coefficient access on tone 5 of matrix 1 cut by a core reset that falls before the request reaches the
+  // core. The access must complete without effect: it is acknowledged, no staging register or matrix
+  // changes, and a read returns 0.
+  task automatic coef_access_across_core_reset(bit write, logic [15:0] addr, logic [31:0] data, int delay_ps,
+                                               int reset_cycles, output logic [31:0] rdata);
+    bit aborted;
+    select_tone(5, 1);
+    fork
+      access_register(write, addr, data, rdata, aborted);
+      begin
+        @(posedge reg_req);
+        #(delay_ps * 1ps);
+        rst_core_n = 1'b0;
+        core_cycles(reset_cycles);
+        core_reset_model();
+        release_core_reset();
+      end
+    join
+    if (aborted)
+      fail($sformatf("access of address %h with data %h cut by a core reset not acknowledged", addr, data));
   endtask
 
   // registers and coefficient access
@@ -2117,6 +2370,46 @@ module vpe_top_tb;
       end
     end
     final_check();
+
+    // Lane 0's staging holds one matrix and lane 1's another while a commit, a load, a COEF_DATA write and
+    // a COEF_DATA read of tone 5 are each cut by a core reset. Staging is restored after a failure, so that
+    // each access is judged alone.
+    value = random_matrix(12000, 1);
+    committed = random_matrix(12000, 1);
+    stage(0, 0, value);
+    stage(5, 1, committed);
+    for (int trial = 0; trial < 4; trial++) begin
+      case (trial)
+        0: coef_access_across_core_reset(1, ADDR_COEF_COMMAND, 32'd2, 300, 20, data);
+        1: coef_access_across_core_reset(1, ADDR_COEF_COMMAND, 32'd1, 1700, 35, data);
+        2: coef_access_across_core_reset(1, ADDR_COEF_DATA + 16'd6, 32'h1357_2468, 3400, 50, data);
+        default: coef_access_across_core_reset(0, ADDR_COEF_DATA + 16'd6, '0, 5000, 60, data);
+      endcase
+      if (trial == 3 && data !== 32'h0)
+        fail($sformatf("COEF_DATA word 6 read across a core reset gave %h, expected 0", data));
+      select_tone(0, 0);
+      read_staging(result);
+      if (result !== value) begin
+        fail($sformatf("lane 0 staging %h after access %0d cut by a core reset, expected %h", result, trial, value));
+        write_staging(value);
+      end
+      select_tone(5, 1);
+      read_staging(result);
+      if (result !== committed) begin
+        fail($sformatf("lane 1 staging %h after access %0d cut by a core reset, expected %h", result, trial,
+                       committed));
+        write_staging(committed);
+      end
+      push_symbol(0, 0, 8);
+      push_symbol(1, 0, 8);
+      wait_vectors_done();
+    end
+    load(0, 0, result);
+    if (result !== identity())
+      fail($sformatf("tone 0 matrix 0 loaded %h after the core resets, expected identity", result));
+    load(5, 1, result);
+    if (result !== identity())
+      fail($sformatf("tone 5 matrix 1 loaded %h after the core resets, expected identity", result));
   endtask
 
   // reports and update latency
@@ -2149,6 +2442,7 @@ module vpe_top_tb;
       item.data = random_vector();
       item.not_before = complete + TRACKING_ALLOWANCE + 2 * k + UPDATE_BOUND - 1;
       item.require_latest = 1;
+      item.at_tone_511 = 0;
       items[0].push_back(item);
     end
     wait_vectors_done();
@@ -2454,6 +2748,7 @@ module vpe_top_tb;
     bit write_claimed [$];
     longint first_cycle;
     longint last_cycle;
+    longint previous_read;
     int first_open;
     int checked;
     bit ready;
@@ -2514,13 +2809,17 @@ module vpe_top_tb;
       write_keys.delete();
       write_claimed.delete();
 
-      // vector reads, at most three cycles late when the ingress holds a vector
+      // Vector reads are at most three cycles late when the ingress holds a vector. A lane takes its vectors
+      // at least LANE_SPACING cycles apart, which tells a late vector read from an update read of the same
+      // tone and matrix in the cycle before it.
+      previous_read = -100;
       foreach (vector_edges[lane][i]) begin
         found = 0;
         for (at_edge = vector_edges[lane][i] + 3; at_edge <= vector_edges[lane][i] + 6 && !found; at_edge++) begin
-          if (access[bank].exists(at_edge) && !vector_read.exists(at_edge - 1)
+          if (access[bank].exists(at_edge) && !vector_read.exists(at_edge - 1) && at_edge - previous_read >= LANE_SPACING
               && access[bank][at_edge] == {1'b0, vector_addresses[lane][i]}) begin
             vector_read[at_edge - 1] = 1;
+            previous_read = at_edge;
             for (int slot = 1; slot <= 4; slot++)
               blocked[at_edge - 1 + slot] = 1;
             found = 1;
