@@ -325,7 +325,7 @@ Requests that meet
    * - A second memory test start
      - Ignored while a test is running.
    * - Register access during a core reset
-     - Core addresses wait without acknowledge until the core has left reset. An access that the reset interrupts is served from the start afterwards. PORT_STATUS is served.
+     - Core addresses wait without acknowledge until the core has left reset, and PORT_STATUS is served. An access that the reset interrupts is then acknowledged. A coefficient access (COEF_DATA, or COEF_COMMAND with bit 0 or 1 set) has no effect on staging or matrices, and its read returns 0 or the word read before the reset. Any other write leaves its register at the reset value or at the written value, and any other read returns the register's value from before the reset or from after it.
    * - Register access around a register reset
      - See resets.
 
@@ -334,9 +334,9 @@ Resets
 
 The two resets act independently. A reset is asserted asynchronously and released synchronously inside the engine.
 
-A core reset takes effect at the first ``clk_core`` edge after ``rst_core_n`` falls, and from then on the input readies and ``err_ready`` are low. A core reset alone drops all vectors, samples and updates in flight, including any transferred at that edge, and empties the error buffer and the request queues. It returns the core registers and counters to their reset values and rewrites identity into every coefficient bank. ``ds_in_ready`` and ``us_in_ready`` stay low until the identity write has ended, and rise within 300 ``clk_core`` cycles of the release of ``rst_core_n``. A vector offered in the first cycle that ready is high is transferred, and it is kept only if it has ``_first`` set. Each input's vectors are accepted and dropped in that way until that input transfers a vector with ``_first``. ``err_ready`` rises within 16 ``clk_core`` cycles of the release, and samples are dropped until one with ``err_first`` arrives. Register accesses to core addresses complete once the core has left reset, and coefficient accesses once the identity write has ended.
+A core reset takes effect at the first ``clk_core`` edge after ``rst_core_n`` falls, and from then on the input readies and ``err_ready`` are low. A core reset alone drops all vectors, samples and updates in flight, including any transferred at that edge, and empties the error buffer and the request queues. It returns the core registers and counters to their reset values and rewrites identity into every coefficient bank. ``ds_in_ready`` and ``us_in_ready`` stay low until the identity write has ended, and rise within 300 ``clk_core`` cycles of the release of ``rst_core_n``. A vector offered in the first cycle that ready is high is transferred, and it is kept only if it has ``_first`` set. Each input's vectors are accepted and dropped in that way until that input transfers a vector with ``_first``. ``err_ready`` rises within 16 ``clk_core`` cycles of the release, and samples are dropped until one with ``err_first`` arrives. Register accesses to core addresses complete once the core has left reset, and new coefficient accesses once the identity write has ended.
 
-A register reset alone leaves the core running. ``reg_ack`` is low during the reset. An access that was in progress ends without acknowledge, and a write that had already reached the core may or may not have taken effect. The core side finishes that access and drops its acknowledge. After the release, the port issues nothing until it has seen the core side idle for two ``clk_reg`` cycles, so a new access never takes the acknowledge of the old one. A request that is high in the first cycle after the release is served as a new access.
+A register reset alone leaves the core running. ``reg_ack`` is low from the first ``clk_reg`` edge after ``rst_reg_n`` falls until the release. An access that was in progress ends without acknowledge, and a write that had already reached the core may or may not have taken effect. The core side finishes that access and drops its acknowledge. After the release, the port issues nothing until it has seen the core side idle for two ``clk_reg`` cycles, so a new access never takes the acknowledge of the old one. A request that is high in the first cycle after the release is served as a new access.
 
 Test ports
 ----------

@@ -384,7 +384,7 @@ The two clocks are asynchronous. Only three things cross between them: the regis
 Resets
 ~~~~~~
 
-``rst_core_n`` and ``rst_reg_n`` are active low, asserted asynchronously and released synchronously by a synchronizer in ``vpe_clkrst``. Each reset root is registered once more, and each lane receives its own two-stage pipelined copy of the core reset. Every other flop that needs a reset uses a synchronous reset. While ``test_mode`` is high both resets are held released. No port accepts a transfer while the logic behind it is in reset or initializing.
+``rst_core_n`` and ``rst_reg_n`` are active low, asserted asynchronously and released synchronously by a synchronizer in ``vpe_clkrst``. The core reset root is a register that stays low for at least four ``clk_core`` edges, two more than the synchronizer gives for a pulse between two edges, so that the lanes, which see it two edges later, are in reset before the top's registers that load their outputs leave it. Each lane receives its own two-stage pipelined copy of the core reset root. The register port resets from the output of its synchronizer. Every other flop that needs a reset uses a synchronous reset. While ``test_mode`` is high both resets are held released. No port accepts a transfer while the logic behind it is in reset or initializing.
 
 A core reset alone drops all vectors and updates in flight, empties the error buffer and the request queues, clears the core registers and counters, and reloads identity coefficients. The stream inputs stay not ready during the 256-cycle identity write. The ingress then accepts and drops vectors until one with ``_first`` arrives, and the error fill accepts and drops samples until one with ``err_first`` arrives. Register accesses to core addresses wait with no acknowledge until the core has left reset, while the register domain's own status is served. The interface description gives the sequence at the ports after each reset.
 

@@ -45,13 +45,19 @@ module vpe_clkrst
 
   // reset tree roots
   // test_mode holds both resets released during scan shift, so the synchronizers can stay out of the chains.
+  // A core reset pulse between two edges clears the synchronizer for two edges only, while the lanes'
+  // logic sees the root two edges after the top's registers. The root is therefore held low for two
+  // edges more, so that the lanes are in reset before the top's registers that load their outputs leave it.
+  logic [1:0] core_hold_n;
+
   always_ff @(posedge clk_core) begin
-    core_rst_n <= core_sync_n | test_mode;
+    core_hold_n <= {core_hold_n[0], core_sync_n};
+    core_rst_n <= (core_sync_n & (&core_hold_n)) | test_mode;
   end
 
-  always_ff @(posedge clk_reg) begin
-    reg_rst_n <= reg_sync_n | test_mode;
-  end
+  // The register port resets from the synchronizer itself, so its handshake stops at the first edge
+  // after rst_reg_n falls.
+  assign reg_rst_n = reg_sync_n | test_mode;
 
   // lane reset pipelines
   for (genvar k = 0; k < LANES; k++) begin : gen_lane_reset

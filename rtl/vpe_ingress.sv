@@ -211,6 +211,7 @@ module vpe_ingress
   logic ds_waiting;
   logic us_waiting;
   logic other_waiting;
+  logic other_offer;
   logic change;
   logic stall;
   logic handover;
@@ -232,14 +233,17 @@ module vpe_ingress
   assign ds_waiting = ds_pin_offer & !ds_pin_valid;
   assign us_waiting = us_pin_offer & !us_pin_valid;
   assign other_waiting = serve ? ds_waiting : us_waiting;
+  assign other_offer = serve ? ds_in_valid : us_in_valid;
 
   assign change = other_waiting & (served_done | !served_offer | !(served_synced | other_synced));
   assign serve_next = serve ^ change;
 
   // While the other input waits, the served ready is held low every other
   // cycle before the last tone, so that the last tone is seen before the
-  // change and no vector of the next symbol slips in behind it.
-  assign stall = served_last & other_waiting & served_ready & !change;
+  // change and no vector of the next symbol slips in behind it. The other
+  // input's valid is taken from its pin as well, since a vector that starts
+  // to wait at the edge of the last tone makes the turn due too.
+  assign stall = served_last & (other_waiting | other_offer) & served_ready & !change;
 
   // ready needs an empty buffer
   assign room = buffer_empty ? !push : (slot_valid != '1) & pop & !push;
@@ -250,8 +254,9 @@ module vpe_ingress
   assign handover = change & served_ready;
 
   // A first vector always goes to lane 0. When the next vector of the served
-  // input is also for lane 0 and will find it held, ready is kept low, so that
-  // a first vector never queues right behind it for the same lane.
+  // input is also for lane 0 and will find it held, ready is kept low. The
+  // registered ready can still let one more vector for lane 0 in, so the
+  // buffer can hold two vectors for lane 0.
   assign served_next_lane = served_kept ? pin_tone[1:0] + 2'd1 : tone_count[serve][1:0];
   assign lane_zero_busy = (send & (candidate_lane == 2'd0)) | (lane_hold[0] > 2'd1);
   assign guard = served_ready & served_synced & (served_next_lane == 2'd0) & lane_zero_busy;

@@ -130,4 +130,21 @@ module vpe_regport (
     end
   end
 
+  // read data check
+  // The core side holds xrdata from its acknowledge until this side has taken it, so the word is the same
+  // at the two edges that synchronize the acknowledge and at the edge that takes it. These registers have
+  // no load outside the assertion, so synthesis removes them.
+  logic [31:0] rdata_seen [2];
+
+  always_ff @(posedge clk) begin
+    rdata_seen[0] <= xrdata;
+    rdata_seen[1] <= rdata_seen[0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && state == CROSS && ack_sync) begin
+      assert (xrdata == rdata_seen[0] && xrdata == rdata_seen[1]);
+    end
+  end
+
 endmodule

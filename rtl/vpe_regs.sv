@@ -79,6 +79,8 @@ module vpe_regs
   logic [2:0] done_pulses;
   logic [2:0] drop_pulses;
   logic [4:0] status;
+  logic held;
+  logic answered;
 
   // request synchronizer
   vpe_sync u_request_sync (
@@ -87,6 +89,26 @@ module vpe_regs
     .d     (xreq),
     .q     (request)
   );
+
+  // interrupted access
+  // A request still high after a core reset belongs to an access that the reset cut short. The two flags
+  // have no reset, so that they outlive it, and clear when the request falls. Such an access is
+  // acknowledged with no effect once it had been acknowledged before, since the register side may be
+  // taking its read data, and when it is a coefficient access, since COEF_SELECT has lost the host's
+  // selection. Other accesses are served again.
+  always_ff @(posedge clk) begin
+    if (!request) begin
+      held <= 1'b0;
+      answered <= 1'b0;
+    end else begin
+      if (!rst_n) begin
+        held <= 1'b1;
+      end
+      if (xack) begin
+        answered <= 1'b1;
+      end
+    end
+  end
 
   // address decode
   // A command write with neither bit set has no lane operation and is acknowledged at once.
@@ -133,7 +155,7 @@ module vpe_regs
         IDLE: begin
           if (request) begin
             xidle <= 1'b0;
-            if (coef_access) begin
+            if (coef_access && !held) begin
               state <= COEF_WAIT;
             end else begin
               xack <= 1'b1;
@@ -191,8 +213,8 @@ module vpe_regs
 
   // read data
   always_ff @(posedge clk) begin
-    if (state == IDLE && request && !coef_access) begin
-      xrdata <= xwrite ? 32'd0 : read_value;
+    if (state == IDLE && request && !answered && (!coef_access || held)) begin
+      xrdata <= (xwrite || coef_access) ? 32'd0 : read_value;
     end else if (state == LANE_WAIT && |cfg_ack) begin
       xrdata <= xwrite ? 32'd0 : cfg_rdata;
     end
@@ -210,7 +232,7 @@ module vpe_regs
       bist_start <= 1'b0;
     end else begin
       bist_start <= 1'b0;
-      if (state == IDLE && request && xwrite) begin
+      if (state == IDLE && request && xwrite && !answered) begin
         case (xaddr)
           ADDR_CONTROL: track_enable <= xwdata[0];
           ADDR_STEP: step <= xwdata[15:0];

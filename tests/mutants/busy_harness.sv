@@ -3,7 +3,7 @@
 // the lane's busy drop in the next cycle once it is left out of busy. In that cycle the lane must still
 // need its clock without busy, a draining memory test must see the update bus taken, and the memory test
 // must not be in its wait for the lanes after the identity write. The reset root is free apart from
-// holding each reset for at least two edges, which busy_reset_order proves of the synchronizer.
+// holding each reset for at least four edges, which busy_reset_order proves of vpe_clkrst.
 module busy_harness (
   input clk,
   input root_free,
@@ -31,19 +31,19 @@ module busy_harness (
   input [511:0] bank_rdata
 );
 
-  // reset root, low at the first two edges
+  // reset root, low at the first two edges and, once low, for at least four
   reg [1:0] started = 2'd0;
   always @(posedge clk)
     if (started != 2'd2)
       started <= started + 2'd1;
 
   wire rst_n = root_free & (started == 2'd2);
-  reg [1:0] root_before = 2'd0;
+  reg [3:0] root_before = 4'd0;
   always @(posedge clk)
-    root_before <= {root_before[0], rst_n};
+    root_before <= {root_before[2:0], rst_n};
 
   always @(*)
-    if (root_before == 2'b10)
+    if (root_before[0] == 1'b0 && root_before[3:1] != 3'b000)
       assume (!rst_n);
 
   // lane reset stages, one in the top and one at the lane's pin
@@ -231,8 +231,8 @@ module busy_harness (
 
 endmodule
 
-// The reset root that vpe_clkrst gives from any rst_core_n, sampled at the core edges, never rises again
-// after a single low cycle.
+// The reset root that vpe_clkrst gives from any rst_core_n, sampled at the core edges, stays low for at
+// least four edges once it falls.
 module busy_reset_order (
   input clk_core,
   input rst_core_n,
@@ -262,13 +262,13 @@ module busy_reset_order (
 
   // judged from the first edge that sees rst_core_n low, since the flops start unknown
   reg asserted = 1'b0;
-  reg [1:0] root_before = 2'd0;
+  reg [3:0] root_before = 4'd0;
   always @(posedge clk_core) begin
     if (!rst_core_n)
       asserted <= 1'b1;
     if (asserted) begin
-      root_before <= {root_before[0], core_rst_n};
-      if (root_before == 2'b10)
+      root_before <= {root_before[2:0], core_rst_n};
+      if (root_before[0] == 1'b0 && root_before[3:1] != 3'b000)
         assert (!core_rst_n);
     end
   end
