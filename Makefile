@@ -26,7 +26,7 @@ PYTHON_ODB := openroad -no_init -no_splash -python -exit
 include flow/scan_sim.mk
 
 .PHONY: synth floorplan pdn place scan cts grt route eco final gds abstract flow check-floorplan check-floorplan-fault \
-	image channel-cut congestion ci-flow ci xcheck signoff clean
+	image channel-cut congestion ci-flow ci xcheck signoff signoff-checks clean
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -203,12 +203,25 @@ ci: ci-flow xcheck
 	signoff run signoff/vpe_top.toml --early $(BUILD)/vpe_top/1_synth.v -j $(THREADS)
 
 # whole sign-off, lane first
-# Each level is built to GDS and judged by the installed command. The top's run reads the lane's.
+# Both levels are built to GDS and judged by the installed command, whose top run reads the lane's. The
+# project's own scripts then cover what the command does not measure. Every step after the build runs,
+# and the target fails at the end if any of them failed.
 signoff:
-	$(MAKE) gds LEVEL=vpe_lane
-	signoff run signoff/vpe_lane.toml -j $(THREADS)
+	$(MAKE) gds abstract LEVEL=vpe_lane
 	$(MAKE) gds LEVEL=vpe_top
-	signoff run signoff/vpe_top.toml -j $(THREADS)
+	$(MAKE) signoff-checks
+
+signoff-checks:
+	@status=0; \
+	signoff run signoff/vpe_lane.toml -j $(THREADS) || status=1; \
+	signoff run signoff/vpe_top.toml -j $(THREADS) || status=1; \
+	$(MAKE) scan-sim LEVEL=vpe_lane || status=1; \
+	$(MAKE) scan-sim LEVEL=vpe_top || status=1; \
+	$(MAKE) xcheck || status=1; \
+	$(MAKE) checks || status=1; \
+	$(MAKE) -k power-ratios sram-idle ir-drop || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: at least one sign-off run or own check failed"; fi; \
+	exit $$status
 
 clean:
 	rm -rf $(OUT)
