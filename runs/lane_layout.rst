@@ -670,3 +670,33 @@ The synthesis script gained the top's gating of flops whose reset overrides thei
 which only a level that sets ``SYNTH_GATE_RESET_FLOPS`` turns on; the lane's settings do not, so the
 lane's synthesis runs the same commands as before. The lane's build stamp of that script was set to
 its new content, so that L9's results stand for the present stages without a rebuild.
+
+Run L10
+-------
+
+The machine was replaced, so run L10 built the lane from synthesis at commit 63ea5f3 to d0346a4, whose
+lane sources are those of L9, on 8 threads up to global route and on 12 threads from the detailed route
+on. Every stage report repeated L9's to the last digit: placement -92.78 ps, scan +25.06 ps, the tree
+-3.24 ps with hold +17.90 ps, global route -1.21 ps with hold -0.32 ps and no overflow, and the final
+stage's extraction setup -37.16 ps (TNS -59.65 ps) and hold +24.37 ps at 59% utilization. The detailed
+route ended with no marker and 542,108 um of wire, as L9's did, in 42 minutes of routing on a machine
+that ran only the top's stages beside it.
+
+The whole sign-off run (``signoff run signoff/vpe_lane.toml -j 8 --record``, 54 minutes) judged the
+lane with the top's RTL and bench of 8b08f23, which test the lane where it stands:
+
+::
+
+   OPEN  size         1 of 2 items passed, 56 s
+   OPEN  slack        49 of 54 items passed, 2400 s
+   OPEN  rtl          5 of 6 items passed, 2838 s
+   PASS  bench        13 of 13 items passed, 1664 s
+   PASS  mutants      2 of 2 items passed, 2895 s
+   PASS  drc          3 of 3 items passed, 2764 s
+   SIGNOFF OPEN vpe_lane (not signed off): 24 passed; open: size, rtl, slack; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Setup and hold per mode and corner (``runs/vpe_lane_l10_slack.txt``) equal L9's table line for line.
+Of the figures in ``runs/signoff.csv`` only the power window and the power moved: the workload run's
+window starts 10 ns earlier (378.3 against 388.3 ns) and ends at 13,403 ns, and power reads 20.674 mW
+against 20.655 mW, since the bench's reset sequence and the top's reset root changed the timing of the
+workload at the top's ports. The mutants check kept the same two survivors.

@@ -537,6 +537,16 @@ on the flow of e0bdf4b.
      - 0 router markers in 6 iterations
      - 18,919 (59%)
      - lane_layout.rst
+   * - L10
+     - 63ea5f3 to d0346a4 (lane sources of L9)
+     - synthesis to GDS, 8 threads to global route and 12 after, and the whole sign-off run
+     - -92.8 placement, +25.1 scan, -3.2 tree, -1.2 global route, -37.2 final and sign-off
+     - -0.060 at sign-off
+     - +24.4 final, -0.9 at FF in sign-off
+     - none
+     - 0 router markers, 542,108 um
+     - 18,919 (59%)
+     - lane_layout.rst
    * - L9
      - 7b5fb23 (ECO stage on L9's routed database)
      - ECO: repair on extracted parasitics, scratch route in two rounds

@@ -3,8 +3,8 @@ vpe_lane,bench_mac_cells,4
 vpe_lane,bench_tone_interval_cycles,1
 vpe_lane,bench_update_interval_cycles,12
 vpe_lane,bench_vector_latency_cycles,16
-vpe_lane,bench_window_end_ns,13412.7
-vpe_lane,bench_window_start_ns,388.3
+vpe_lane,bench_window_end_ns,13403
+vpe_lane,bench_window_start_ns,378.3
 vpe_lane,cell_area_um2,13194.5
 vpe_lane,core_area_um2,32030.5
 vpe_lane,die_area_um2,32922.3
@@ -12,7 +12,7 @@ vpe_lane,excepted_endpoints,0
 vpe_lane,exceptions,1
 vpe_lane,hold_slack_ns,-0.000906
 vpe_lane,period_ns,0.889
-vpe_lane,power_mw,20.6546
+vpe_lane,power_mw,20.674
 vpe_lane,setup_slack_ns,-0.037157
 vpe_lane,synth_cells,93396
 vpe_lane,timed_endpoints,66041
