@@ -757,3 +757,13 @@ on the flow of e0bdf4b.
      - not run
      - 145,101 um2 (88%)
      - top_layout.rst
+   * - T26
+     - 8b08f23 RTL, flow of d0346a4 (lane views from L10's global route)
+     - synthesis to the repair session, 3 threads; repair again on 8 threads as a probe
+     - -0.88 scan, -110.4 tree, -178.4 after setup repair
+     - -0.001 scan, -10.6 tree, -3.18 after repair
+     - -72.0 tree (1,722 hold buffers), -120.0 before hold repair
+     - none at the first route (552,888 um); the incremental route after repair stopped with GRT-0232
+     - not run
+     - 144,844 um2 (88%) after the tree
+     - top_layout.rst

@@ -6,7 +6,7 @@ Clinker-VPE is a G.fast vectoring engine for one quarter of the band: 4 lines by
 
 <img src="runs/vpe_lane_l9_final.png" width="300" alt="vpe_lane routed and filled (run L9), banks in the north row, ports on the south edge">
 
-The design is not signed off. The RTL was frozen at commit 981a9be, and one change has followed with a reason from a run report: a register at the lane's reset pin, with one stage less in the top's reset pipeline (c9933e3, from run T11's report), which lane runs L7 to L9 have built from synthesis. Both levels have had their first complete pass, from RTL to GDS and a whole `signoff run` in every mode: the lane in run L9 (sources of 812f37e), whose second whole run reads SIGNOFF OPEN, open on size, rtl and slack only (setup -37.2 ps at SS on 6 endpoints, hold -0.9 ps at FF on one); the top in run T22 (T21's tree database, the global route stage of 68c6cfe, the final stage of 5a96006, sign-off configuration of c868f65), routed with no router marker, filled and streamed with the lanes' layout, whose whole run ended SIGNOFF FAIL (25 checks pass, drc and lvs among them; slack, electrical, clocks and levels miss, each in `signoff/pending`). A second whole run of T22 on the configuration and constraints of 160f808 (`signoff run signoff/vpe_top.toml -j 10`, 134 minutes) ended SIGNOFF OPEN: 27 checks pass, faults 5 of 5 and the record's 24 figures among them, and slack, clocks, electrical and levels fail only on their pending rows; under the slew limit that the constraints now set, 453 pins exceed 320 ps at SS (worst lane 3's `vec_in_first`, 1,535 ps). The top's setup is -247.2 ps at SS (TNS -23.6 ns) on the nets that cross the 782 um row in one cycle; flat timing of both levels reads -474.0 ps there and 318.8 ps of clock skew across the hierarchy. The flat setup traces to the net into the lanes' `vec_in_first`, which reaches lane 3's pin with a slew of 1.5 ns that neither repair nor sign-off saw, since the lanes' views carry no slew limit; the top's constraints now set the 320 ps limit on the whole design (85e6433), and top synthesis now puts flops whose reset overrides their enable behind clock gates (96.5% of the top's flops at placement against 91.7% on T22). Runs T23 (from synthesis with those changes and three route changes) and T24 (T21's tree with the slew limit, 120 um repeaters and the resistance-aware route) ended global route at -573.9 and -173.4 ps against T22's -118.2 ps and were not routed; the route changes are not kept. Run T25, the present stage with the slew limit alone on T21's tree, ended at -125.4 ps (hold -0.78 ps) and was not routed either. The flow of this commit has therefore not been run end to end: T22's layout comes from the flow before 85e6433 (runs/top_layout.rst, runs T22 to T24).
+The design is not signed off. The RTL was frozen at commit 981a9be, and two changes have followed: a register at the lane's reset pin, with one stage less in the top's reset pipeline (c9933e3, from run T11's report), and mends of five faults at the top's ports (8b08f23), each with a bench test that fails on the RTL before it. The core reset root now stays low for at least four edges, so that a pulse between two clock edges can no longer let the lanes' state from before the reset through. The register port resets from its synchronizer, so `reg_ack` is low from the first `clk_reg` edge after `rst_reg_n` falls. A register access cut by a core reset is acknowledged without effect when it is a coefficient access or had already been acknowledged, so no matrix is written with the reset COEF_SELECT and the read data stays put while the register side takes it. The ingress turns after tone 511 also for a vector that starts to wait at that edge. The lane's sources are unchanged by these mends. Run L10 rebuilt the lane from synthesis on a new machine and repeated run L9 to the last digit; its whole `signoff run` with the mended top RTL and the new bench reads SIGNOFF OPEN, open on size, rtl and slack only (setup -37.2 ps at SS on 6 endpoints, hold -0.9 ps at FF on one). The top has no layout of the mended RTL yet. Run T26 built it from synthesis with the present flow (the first run of the flow of 85e6433 and later from synthesis) through the tree and the first global route without overflow, but its repair session stopped in the incremental global route (`GRT-0232`, congestion too high) after setup repair had reached -178.4 ps and hold repair had started from -120.0 ps, so T26 has no routed database and the top no whole sign-off run on the present RTL (runs/top_layout.rst, run T26). The last routed top is run T22, built from the RTL before 8b08f23 with the flow before 85e6433, whose whole runs ended SIGNOFF FAIL and then, on the configuration and constraints of 160f808, SIGNOFF OPEN with slack, clocks, electrical and levels open (setup -247.2 ps at SS on the nets that cross the 782 um row in one cycle; 453 pins over the 320 ps slew limit that the constraints now set on the whole design, worst lane 3's `vec_in_first` at 1,535 ps; flat timing of both levels -474.0 ps and 318.8 ps of clock skew across the hierarchy). Its figures below describe that older top. Runs T23 to T25 (runs/top_layout.rst) tried route and tree changes on the top after T22, none of which was kept. `make signoff` now runs both levels' sign-off runs and then every own check, and fails when any of them fails.
 
 ## Targets and results
 
@@ -48,7 +48,7 @@ Each figure names its run (runs/runs.rst) and the commit of that run. The README
 | coverage | 90% of lines and branches | top 99.86% and 99.83%, lane 100% and 100% | the same runs on the RTL of c9933e3 with the present bench |
 | four-state simulation | no control output unknown after reset | passes | `make xcheck`, CI |
 
-Not measured yet: any layout built with the flow of 85e6433 or later.
+Not measured yet: a routed top of the RTL of 8b08f23, or of the flow of 85e6433 and later.
 
 ## Whole sign-off run of the lane
 
@@ -90,9 +90,11 @@ The project's own checks on T22's final database: channels 12.0 um, aspect 3.60,
 
 ## Open and closed
 
-Closed: specification, interface and review documents; the whole RTL at full size, frozen at 981a9be, with one change after it for a reason from a run report (c9933e3); the bench (ten runs) with coverage over 90% at both levels; the S4 check, the read-back at the clamps and the lane gate request check, each seen to fail on a planted fault (`signoff` faults); the idle run's check that every lane clock stops and the update slot check, each seen to fail on the mutant it answers, and on their planted faults (`signoff run signoff/vpe_top.toml --only faults` passed all five faults, 2,601 s, on the RTL and bench of c9933e3, which later commits keep); constraints for both levels and all three modes; placed timing within 45 ps at both levels in func, bist and shift (L6, T11, T12 and T14); the lane from synthesis to GDS on the present RTL with its whole sign-off run (L9: no slew pin over the limit, open only on size, rtl and slack); the top from its netlist to GDS with its first whole sign-off run (T22: routed with no router marker; slack, electrical, clocks and levels miss); the first full pass at both levels, with the lane's second whole run (SIGNOFF OPEN), flat timing of both levels in func, shift and bist at SS and FF, power ratios and SRAM idle on the final databases, and every miss in `signoff/pending`; the top's global route without overflow (T14, design review R13); the update bus leaving its send register with no logic after it and the lanes' `upd_ready` registered at the top; the result bus and read data merged in lane order; the lane gate enables registered at the root; the project's own checks (floorplan figures, SLVT share, chains, clock gating, lane gates, flat timing and skew, power ratios, SRAM idle, IR drop, scan shift simulation, four-state simulation), each seen to fail on a bad input.
+Closed: specification, interface and review documents; the whole RTL at full size, frozen at 981a9be, with one change after it for a reason from a run report (c9933e3) and the mends of five port faults, each with a bench test that failed before it (8b08f23); the bench (ten runs) with coverage over 90% at both levels; the S4 check, the read-back at the clamps and the lane gate request check, each seen to fail on a planted fault (`signoff` faults); the idle run's check that every lane clock stops and the update slot check, each seen to fail on the mutant it answers, and on their planted faults (`signoff run signoff/vpe_top.toml --only faults` passed all five faults, 2,601 s, on the RTL and bench of c9933e3, which later commits keep); constraints for both levels and all three modes; placed timing within 45 ps at both levels in func, bist and shift (L6, T11, T12 and T14); the lane from synthesis to GDS on the present RTL with its whole sign-off run (L9, repeated by L10 on a new machine with the top's RTL of 8b08f23: no slew pin over the limit, open only on size, rtl and slack); the top, on the RTL before 8b08f23, from its netlist to GDS with its first whole sign-off run (T22: routed with no router marker; slack, electrical, clocks and levels miss); the first full pass at both levels, with the lane's second whole run (SIGNOFF OPEN), flat timing of both levels in func, shift and bist at SS and FF, power ratios and SRAM idle on the final databases, and every miss in `signoff/pending`; the top's global route without overflow (T14, design review R13); the update bus leaving its send register with no logic after it and the lanes' `upd_ready` registered at the top; the result bus and read data merged in lane order; the lane gate enables registered at the root; the project's own checks (floorplan figures, SLVT share, chains, clock gating, lane gates, flat timing and skew, power ratios, SRAM idle, IR drop, scan shift simulation, four-state simulation), each seen to fail on a bad input.
 
 Open:
+- Top layout of the RTL of 8b08f23 (run T26). The repair session's incremental global route stops with `GRT-0232` after setup repair to -178.4 ps and hold repair from -120.0 ps, and a full route of the repaired database ends congested; the cause is not yet found. Until a top of this RTL is routed and judged by a whole sign-off run, the top's sign-off figures are T22's, on the RTL before the mends.
+- Bench seeds. The bench runs pass with their default seed. A probe of test=backpressure with +seed=1 to 300 found the update slot check failing at a few seeds (2 of 300 on the RTL before 8b08f23, 6 on a tree with two of its changes), where an update read of the same tone and matrix comes before a vector read that the ingress held behind another lane's vector, and the bench then takes the update read for the vector read. About 13% of those seeds also fail the direction check's test that the ingress did not turn while the served input offered without a gap; whether the ingress or the check is wrong there is not yet decided.
 - Top after its first complete pass (T22). Setup misses by 247.2 ps at sign-off (118.2 ps at global route) on the nets that cross the row in one cycle (the ingress's broadcast bus into the lanes, the BIST addresses into lane 3, the slot select that drives all 96 `vec_data` registers, the lanes' results into the egress). The net into the lanes' `vec_in_first` is one INVx5 with a slew of 1.5 ns at lane 3's pin, which repair never saw because the lanes' views carry no slew limit on their pins; the flat check, which carries that slew into the lane, reads -474.0 ps. The constraints now set the 320 ps limit on the whole design, so that repair and sign-off's electrical check see those pins. Three runs of the top's global route since T22 have not beaten it: T25 with the slew limit alone (-125.4 ps; the lanes' pins fall from 1,308 to at most 552 ps of slew, but 50 pins stay over the limit, among them the error-buffer SRAMs' clock pins at 561 ps, which repair leaves alone), T23 from synthesis (-573.9 ps after the incremental route; with 60 um clock repeaters the lanes' clock pins came 171 ps later on the routed wires and the balance delayed every register by about 100 ps), T24 on T21's tree (-70.5 ps after repair on the estimate, -173.4 ps and hold -33.8 ps once the incremental route put the repair's 1,668 cells on wires). The incremental route after repair is where the estimate breaks. Hold repair's buffers on registers that also start setup-critical paths (`slot_valid`, `pin_dir`) cost setup. The ECO stage on the routed top was stopped in its scratch route (14,617 markers after the first iteration). The tree gives port register skew of 170.8 ps and 436 clock pins over 60 ps of slew at TT. Next: the error-buffer SRAMs' clock pins buffered in the tree stage, repeaters planned on the row's long nets before placement's repair, and a route of the repair's cells that is judged after the incremental route rather than before it.
 - Top timing. After global route T14 missed setup by 224.5 ps (TNS -35.1 ns) on the broadcast bus from the ingress into lanes 0, 2 and 3 and at lane 2's reset pin (-187.4 ps); repair stopped with `RSZ-0062`; hold was met (+4.4 ps). A probe of T14's global-routed database with placement parasitics put the cause in the clock tree and in single registers that serve the whole 782 um row: the lanes' clock pins spread by 107 ps, the top's registers ended about 40 ps after the lanes' on average, the gated branches' gates were clocked about 250 ps ahead of their registers, and the BIST, update and read-data buses crossed the row in one cycle. The present tree stage answers the first three (setup -101.9 ps after the tree on T14's scan database with the lane pin balance and the gate delay moved ahead of the gates, worst then the BIST write data into error-buffer SRAM B behind 17 hold buffers, which the SRAM clocking now addresses, then lane 3's BIST inputs and the update bus into lane 3). Lane port registers did not answer the fourth (runs T15 and T16, below). The first full run with the new tree stage (T17) and its repeats T18 and T19 diverged in global placement (`GPL-0305`) after the routability step. With the density penalty growing by at most 3% an iteration (70cd6b5), run T20 placed without divergence: -67.5 ps after scan and repair, -149.5 ps after the tree (TNS -6.84 ns, hold -26.8 ps, 7,308 hold buffers), where error-buffer SRAM B is still clocked 90 ps after the memory test register that drives its write data. T20's global route ended without overflow (548,431 um), and after repair on routed parasitics (`RSZ-0062` again) setup was -190.9 ps (TNS -17.5 ns) on the ingress's broadcast bus into lanes 3 and 0, against T14's -224.5 ps, and hold -4.2 ps. The top is therefore not routed in detail and has no GDS or whole sign-off run. Probes of T20's global route put the 190.9 ps in the clock: routed, the top's registers came 77 ps after the lanes' (826.7 against about 750 ps) and the ingress's another 63 ps later, while the egress's result clock gates, whose enable comes from the lanes, were clocked 230 ps ahead of their registers (the tree stage's hoist skips a gate whose branch holds a dummy load of the tree builder). Taking 71 ps of port delay out moved the miss from the lanes' inputs (-118.4 ps) to those gates (-220.9 ps), so both have to be answered together. The routed clock balance (above) answers both on T20's database (-110.7 ps before repair, TNS -5.1 ns against -24.1 ns), but it is off until the crash in the repair after it is understood. T21 (lane views from the routed lane) reached -86.6 ps after the tree.
 - Lane run L7 (the RTL of c9933e3, with the lane's reset register) is built from synthesis through global route at commit 84e0be3: 93,400 cells, setup -3.2 ps and hold +17.9 ps after the tree with 12,467 hold buffers, setup -1.2 ps and hold -0.3 ps after global route with no overflow, 59% utilization. Run L8 built it again from synthesis at 8b4a819 on a new machine and repeated every stage report of L7 to the last digit through global route. Run L9 built it a third time at 812f37e, repeated L8 through global route, and routed it with no marker in six iterations (1 h 47 min on 12 threads, 542,108 um of wire). Its whole sign-off run is described below.
@@ -111,7 +113,7 @@ Open:
 - Survivors and the on-demand checks. The survivors below change no port in a way that the bench may judge. Where a tool settles the reason, `tests/mutants/check_mutant.py` holds the check, run on demand and not in CI, and each check is seen to fail on the deliberately bad change kept beside it. All of them were run again on c9933e3, where side and idle first had to allow for the lane's reset register, which starts unknown and releases the lane one edge after its pin.
   - Lane, the negation bit of Booth digit 2 of the reciprocal's deviation stuck at 1. It adds 16 to the Newton sum whenever deviation bit 5 is set, which never carries into the kept bits. `check_mutant.py recip tests/mutants/recip_deviation_bit5.patch` runs the original and the mutated reciprocal over all 32,768 mantissas and finds the same inverse and quotient for each (31 s). The last digit's sign stuck at 1 (`recip_deviation_sign.patch`) changes 20 inverses and fails.
   - Top, lane 0's pass-3 issue flag stuck at 1, and lane, context 2's pass-3 term taken without its grant. Both only load the side pipeline of the scale carry correction in more cycles. `check_mutant.py side` proves by k-induction (depth 10, multipliers and reciprocal cut free) that a copy of that pipeline, loaded at every pass-3 issue and in any other cycles, gives the same correction at every pass-3 result after the first reset edge (347 s). A third stage that loads one cycle early (`side_stage_early.patch`) is not proved.
-  - Top, the load capture left out of lane 2's busy. The lane's busy then drops for one cycle, two cycles after a load's bank read. `check_mutant.py busy` holds two PDR proofs. The first runs `vpe_clkrst` in both clock domains with the synchronizers' asynchronous resets and proves that the core reset root, once low, stays low for at least two core edges, whatever `rst_core_n` does. The second takes that as the only limit on a free reset root and wires the register block, the memory test and the four lanes' coefficient ports with the top's pending flags, registered returns and lane reset pipeline (`vpe_lane_reset` and the lane's pin register), with the register domain's requests free in every cycle, so that a reset of either domain alone is included. It proves that in the cycle where the mutant drops busy the lane still needs its clock (its coefficient request or pending flag, the memory test, or a reset), that a draining memory test sees the update bus taken, and that the memory test is not waiting for the lanes after its identity write, together with three relations between the memory test and the register block. The pending flag alone does not cover that cycle once resets are pipelined: a core reset clears the top's pending flag two edges before the lane's reset reaches it, and the lane's reset then holds the need. On the RTL of this commit both proofs pass (257 s). A load acknowledged at its bank read (`busy_early_ack.patch`) fails at step 263, a core reset root taken from the pin (`busy_reset_bypass.patch`) fails the reset order at step 9, and a coefficient access that no longer waits for a memory test (`busy_restore_hold.patch`) fails at step 500 on the relation that the memory test is idle while the register block requests the bus. Left unchecked: the property that the memory test is not in its wait for the lanes has not failed on its own, since a counterexample would need the whole march (about 20,500 cycles); the lane's need is restated in the harness from `vpe_clkrst`, not taken from it; the lanes see every core edge, which rests on the gate request assertion that the bench checks; the lanes' memory test hold is taken one edge earlier than the collar's register gives it, and the busy that the memory test reads is free; a power-up reset shorter than one cycle starts the judging later; scan is tied off. The lane's busy reaches no port of the top, so no check of the bench can tell this mutant.
+  - Top, the load capture left out of lane 2's busy. The lane's busy then drops for one cycle, two cycles after a load's bank read. `check_mutant.py busy` holds two PDR proofs. The first runs `vpe_clkrst` in both clock domains with the synchronizers' asynchronous resets and proves that the core reset root, once low, stays low for at least four core edges, whatever `rst_core_n` does. The second takes that as the only limit on a free reset root and wires the register block, the memory test and the four lanes' coefficient ports with the top's pending flags, registered returns and lane reset pipeline (`vpe_lane_reset` and the lane's pin register), with the register domain's requests free in every cycle, so that a reset of either domain alone is included. It proves that in the cycle where the mutant drops busy the lane still needs its clock (its coefficient request or pending flag, the memory test, or a reset), that a draining memory test sees the update bus taken, and that the memory test is not waiting for the lanes after its identity write, together with three relations between the memory test and the register block. The pending flag alone does not cover that cycle once resets are pipelined: a core reset clears the top's pending flag two edges before the lane's reset reaches it, and the lane's reset then holds the need. On the RTL of 8b08f23 both proofs pass (67 s). A load acknowledged at its bank read (`busy_early_ack.patch`) fails at step 264, a core reset root taken from the pin (`busy_reset_bypass.patch`) fails the reset order at step 9, and a coefficient access that no longer waits for a memory test (`busy_restore_hold.patch`) fails at step 468 on the relation that the memory test is idle while the register block requests the bus. Left unchecked: the property that the memory test is not in its wait for the lanes has not failed on its own, since a counterexample would need the whole march (20,480 cycles); the lane's need is restated in the harness from `vpe_clkrst`, not taken from it; the lanes see every core edge, which rests on the gate request assertion that the bench checks; the lanes' memory test hold is taken one edge earlier than the collar's register gives it, and the busy that the memory test reads is free; a power-up reset shorter than one cycle starts the judging later; scan is tied off. The lane's busy reaches no port of the top, so no check of the bench can tell this mutant.
   - The idle check that preceded the gate test (`check_mutant.py idle`) compares every flip-flop of the lane with its next value in cycles whose gate request would be low, with the Booth rows and carry-save trees cut free. PDR proves that the banks stay disabled and that the vector path, the control, the collar, busy and the lane's reset register hold, but leaves the MAC array, the reciprocal and the update engine undecided after 40 minutes (2,411 s). The vector path's busy without the rows still in the array (`idle_flight.patch`) fails at step 262.
 - The S4 fault is caught by test=coef only, although the review table also names test=reg_reset for S4.
 - The register block's state default is unreachable but stays uncovered, since a text exclusion would also cover a reachable default in the same module.
@@ -148,7 +150,8 @@ The flow needs Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog, K
     make scan-sim LEVEL=vpe_lane  # scan shift simulation of a level's final netlist
     make checks                   # the project's own checks on the final databases
     make power-ratios sram-idle ir-drop
-    make signoff                  # both levels to GDS and the whole sign-off run, lane first
+    make signoff                  # both levels to GDS, both whole sign-off runs, then every own check; fails if any failed
+    make signoff-checks           # the sign-off runs and own checks alone, on the databases in build/
 
 `.ci/run` starts from an empty `build/` and calls `make ci`. From a clean clone of commit 8dda574 with an empty HOME it passed in 105 minutes, on a machine that was running layout stages at the same time (93 minutes at 4d280cd). Most of it is the Verilator builds of the bench, coverage and mutant checks at both levels. At 49b0a27 the parts of `make ci` outside `signoff run --only` (the lane flow to scan with the floorplan check and its bad input, the scan shift simulation's fault, the four-state run, the cycle model, and the early checks at both levels) passed in 34 minutes on 4 threads in a separate worktree, not a clean clone; the bench, coverage and mutant runs at both levels passed on c9933e3, whose RTL, benches and sign-off configurations 49b0a27 keeps.
 
