@@ -18,7 +18,16 @@ repair_timing -setup -repair_tns 100 {*}$::env(SETUP_REPAIR_FLAGS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/reports/7_congestion_incremental.rpt
+# The repaired design is kept before its incremental route. When that route leaves overflow, its
+# guides are kept for the report and picture, and the stage fails as the first route does.
+write_db $out/7_grt_repaired.odb
+set congestion_report $out/reports/7_congestion_incremental.rpt
+file delete -force $congestion_report
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
+if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
+  write_db $out/7_grt_congested.odb
+  utl::error FLW 41 "incremental global route left overflow ([exec grep -c {^violation type} $congestion_report] congested cells)"
+}
 estimate_parasitics -global_routing
 
 # reports

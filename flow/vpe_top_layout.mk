@@ -30,6 +30,7 @@ export MACRO_CLOCK_JOIN := driver
 # routing
 export GRT_ITERATIONS := 30
 export ROUTE_ADJUSTMENT := 0.3
-# The horizontal layers keep back 10% for the detailed router: at 15% run T14's global route ended
-# with one track of overflow in each of 37 cells of the channel under lane 1's pins.
-export HORIZONTAL_ADJUSTMENT := 0.10
+# The horizontal layers keep back 7% for the detailed router. At 15% run T14's global route ended with
+# one track of overflow in each of 37 cells of the channel under lane 1's pins, and at 10% run T27's
+# ended with one track over in one cell there, where nets along the channel peak at 597.
+export HORIZONTAL_ADJUSTMENT := 0.07
