@@ -700,3 +700,9 @@ Of the figures in ``runs/signoff.csv`` only the power window and the power moved
 window starts 10 ns earlier (378.3 against 388.3 ns) and ends at 13,403 ns, and power reads 20.674 mW
 against 20.655 mW, since the bench's reset sequence and the top's reset root changed the timing of the
 workload at the top's ports. The mutants check kept the same two survivors.
+
+Commit 40a1815 changed the global route repair stage that both levels share: it writes the repaired
+database before the incremental route and lets that route end congested, failing the stage with its
+report. The lane's stage was run again with it in L10's build folder (3 threads, by the power checks'
+make): its report equals L10's line for line. The lane was not routed again with the changed script;
+the top's run T27 and its sign-off read L10's routed, filled lane.

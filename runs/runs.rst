@@ -767,3 +767,13 @@ on the flow of e0bdf4b.
      - not run
      - 144,844 um2 (88%) after the tree
      - top_layout.rst
+   * - T27
+     - 8b08f23 RTL, flow of 40a1815 (lane views from L10's final database)
+     - synthesis to GDS, 8 threads to global route, 12 for the detailed route
+     - -6.49 scan, -117.5 tree, -148.4 after setup repair, -172.6 after global route, -220.8 final (flow's extraction)
+     - -0.01 scan, -8.88 tree, -11.73 after global route, -30.09 final
+     - -22.7 tree (6,968 hold buffers), +3.66 after global route (734 more), -7.98 final
+     - one track in one cell at the first route with 10% kept back; none with 7% (545,732 um), none after repair
+     - 0 router markers after 12 iterations (478,833 um)
+     - 144,954 um2 (88%) after global route
+     - top_layout.rst

@@ -2,11 +2,11 @@
 
 Clinker-VPE is a G.fast vectoring engine for one quarter of the band: 4 lines by 512 tones, with downstream precoding and upstream post-compensation sharing one datapath. Each tone-vector is multiplied by a 4x4 complex matrix, and both matrices of every tone are corrected by Sherman-Morrison rank-one updates derived from error reports. The block is built in ASAP7 for 1.125 GHz (889 ps) at SS. The top level `vpe_top` holds the stream ports, the tracking controller with its two 2048x39 error-buffer SRAMs, the register port, the memory BIST controller and the lane clock gates. Four hardened `vpe_lane` instances hold the coefficient banks (four 256x128 SRAMs each), the MAC array, the update engine and the reciprocal.
 
-<img src="runs/vpe_top_t22_final.png" width="700" alt="vpe_top routed and filled (run T22), four lanes east of the error-buffer SRAMs, the south channel along the row">
+<img src="runs/vpe_top_t27_final.png" width="700" alt="vpe_top routed and filled (run T27), four lanes east of the error-buffer SRAMs, the south channel along the row">
 
 <img src="runs/vpe_lane_l9_final.png" width="300" alt="vpe_lane routed and filled (run L9), banks in the north row, ports on the south edge">
 
-The design is not signed off. The RTL was frozen at commit 981a9be, and two changes have followed: a register at the lane's reset pin, with one stage less in the top's reset pipeline (c9933e3, from run T11's report), and mends of five faults at the top's ports (8b08f23), each with a bench test that fails on the RTL before it. The core reset root now stays low for at least four edges, so that a pulse between two clock edges can no longer let the lanes' state from before the reset through. The register port resets from its synchronizer, so `reg_ack` is low from the first `clk_reg` edge after `rst_reg_n` falls. A register access cut by a core reset is acknowledged without effect when it is a coefficient access or had already been acknowledged, so no matrix is written with the reset COEF_SELECT and the read data stays put while the register side takes it. The ingress turns after tone 511 also for a vector that starts to wait at that edge. The lane's sources are unchanged by these mends. Run L10 rebuilt the lane from synthesis on a new machine and repeated run L9 to the last digit; its whole `signoff run` with the mended top RTL and the new bench reads SIGNOFF OPEN, open on size, rtl and slack only (setup -37.2 ps at SS on 6 endpoints, hold -0.9 ps at FF on one). The top has no layout of the mended RTL yet. Run T26 built it from synthesis with the present flow (the first run of the flow of 85e6433 and later from synthesis) through the tree and the first global route without overflow, but its repair session stopped in the incremental global route (`GRT-0232`, congestion too high) after setup repair had reached -178.4 ps and hold repair had started from -120.0 ps, so T26 has no routed database and the top no whole sign-off run on the present RTL (runs/top_layout.rst, run T26). The last routed top is run T22, built from the RTL before 8b08f23 with the flow before 85e6433, whose whole runs ended SIGNOFF FAIL and then, on the configuration and constraints of 160f808, SIGNOFF OPEN with slack, clocks, electrical and levels open (setup -247.2 ps at SS on the nets that cross the 782 um row in one cycle; 453 pins over the 320 ps slew limit that the constraints now set on the whole design, worst lane 3's `vec_in_first` at 1,535 ps; flat timing of both levels -474.0 ps and 318.8 ps of clock skew across the hierarchy). Its figures below describe that older top. Runs T23 to T25 (runs/top_layout.rst) tried route and tree changes on the top after T22, none of which was kept. `make signoff` now runs both levels' sign-off runs and then every own check, and fails when any of them fails.
+The design is not signed off. The RTL was frozen at commit 981a9be, and two changes have followed: a register at the lane's reset pin, with one stage less in the top's reset pipeline (c9933e3, from run T11's report), and mends of five faults at the top's ports (8b08f23), each with a bench test that fails on the RTL before it. The core reset root now stays low for at least four edges, so that a pulse between two clock edges can no longer let the lanes' state from before the reset through. The register port resets from its synchronizer, so `reg_ack` is low from the first `clk_reg` edge after `rst_reg_n` falls. A register access cut by a core reset is acknowledged without effect when it is a coefficient access or had already been acknowledged, so no matrix is written with the reset COEF_SELECT and the read data stays put while the register side takes it. The ingress turns after tone 511 also for a vector that starts to wait at that edge. The lane's sources are unchanged by these mends. Run L10 rebuilt the lane from synthesis on a new machine and repeated run L9 to the last digit; its whole `signoff run` with the mended top RTL and the new bench reads SIGNOFF OPEN, open on size, rtl and slack only (setup -37.2 ps at SS on 6 endpoints, hold -0.9 ps at FF on one). Run T27 built the top of the mended RTL from synthesis to GDS with the lane's views from L10's final database, routed with no marker, and its whole `signoff run` reads SIGNOFF OPEN, open on slack, clocks, electrical and levels only: setup -220.8 ps at SS (574 endpoints) from lane 0's `vec_out_valid` into an egress clock gate's enable, hold -23.9 ps at FF, 236 pins over the 320 ps slew limit at SS (worst 569.8 ps), port register skew 91.0 ps. The project's own checks on T27 with L10 pass except flat timing (-227.8 ps), clock skew across the hierarchy (272.1 ps), IR drop (4.73% and 5.03%) and lane utilization (59.1%). The figures below are T27's and L10's where they name those runs, from commit 40a1815's flow. `make signoff` runs both levels' sign-off runs and then every own check, and fails when any of them fails; for T27 the same steps ran one by one, not as one `make signoff`.
 
 ## Targets and results
 
@@ -27,28 +27,28 @@ Each figure names its run (runs/runs.rst) and the commit of that run. The README
 | lane power and IR drop, sign-off | reported | 20.65 mW at TT on the workload, static drop 0.77 mV (0.11%) over the lane's M6 pins | L9 whole sign-off run, sources of 812f37e |
 | lane setup WNS at placement, with scan | -45 ps or better | +25.0 ps in func and bist (TNS 0), +3,250 ps in shift | L6, 56a70b4 |
 | top setup WNS at placement, with scan | -45 ps or better | func and bist -15.2 ps (TNS -20 ps, T11; -16.8 ps in T12; -32.7 ps in T14; -67.5 ps in T20 at 70cd6b5) at `scan_out[14]`, shift +85.2 ps (T12); T10 -33.7 ps at lane 3's reset pin, T8 -182.3 ps on upd_ready | T11 at 8dda574, T12 at b2122aa, T14 at 4053459, T10 at 56a70b4 |
-| top setup after the tree | met at sign-off | T21, with the lane's views from L9's routed database: -86.6 ps into error-buffer SRAM B's write data (TNS -3.15 ns), hold -9.7 ps with 7,152 hold buffers. T20, the first full run of the present tree stage: -149.5 ps into error-buffer SRAM B's write data (TNS -6.84 ns), hold -26.8 ps with 7,308 hold buffers. Earlier: -101.9 ps into error-buffer SRAM B's write data (TNS -3.5 ns), hold -17.2 ps with 2,538 hold buffers, with the lane pin balance and the gate delay moved ahead of the gates, on T14's scan database and netlist; T14 itself: -183.2 ps at line 3's egress clock gate enables from `us_out_ready` (TNS -18.4 ns), 6,441 hold buffers | T21 at 7b5fb23 (flow to the tree of 0b72792); T20 at 70cd6b5; tree probe at 6c53fdd; T14 at 4053459 |
-| top setup after global route | met at sign-off | -118.2 ps (TNS -4.72 ns), hold -0.08 ps, with 1,674 hold buffers; T25 (the present stage and constraints on T21's tree) -125.4 ps (TNS -5.27 ns, hold -0.78 ps); T24 -173.4 ps (hold -33.8 ps), T23 -573.9 ps | T22 global route stage, 68c6cfe; T25 at 42b459f; T23 and T24 (runs/top_layout.rst) |
-| top routing | no violation, no overflow | no overflow (551,608 um), 0 router markers after 8 iterations (486,416 um of wire); `signoff` routing passes | T22 detailed route, 68c6cfe |
-| top setup and hold, sign-off | met | setup -247.2 ps at SS in func and bist (452 endpoints, TNS -23.6 ns), -42.6 ps at TT; hold -21.0 ps at SS, -22.5 ps at FF (85 endpoints) | T22 whole sign-off run, c868f65 |
-| top slew, sign-off | 320 ps | 453 pins over at SS, 268 at TT, 265 at FF, worst 1,535 ps at lane 3's `vec_in_first`, with the limit on the whole design; 221, 79 and 79 pins, worst 504.4 ps, under the former constraints, which did not count the lanes' pins | T22's second whole sign-off run, 160f808; first run, c868f65 |
+| top setup after the tree | met at sign-off | T27, the RTL of 8b08f23 with the lane's views from L10's final database: -117.5 ps (TNS -8.88 ns), hold -22.7 ps with 6,968 hold buffers. T21, with the lane's views from L9's routed database: -86.6 ps into error-buffer SRAM B's write data (TNS -3.15 ns), hold -9.7 ps with 7,152 hold buffers | T27 at 40a1815; T21 at 7b5fb23 (flow to the tree of 0b72792) |
+| top setup after global route | met at sign-off | T27: -172.6 ps (TNS -11.73 ns), hold +3.66 ps, with 734 more hold buffers, from lane 0's `vec_out_valid` into an egress clock gate's enable; T22 on the RTL before 8b08f23: -118.2 ps (TNS -4.72 ns), hold -0.08 ps | T27 global route stage, 40a1815; T22, 68c6cfe |
+| top routing | no violation, no overflow | no overflow at either global route of the stage (545,732 and 545,922 um) with 7% of the horizontal tracks kept back (one track over in one cell with 10%), 0 router markers after 12 iterations (478,833 um of wire); `signoff` routing passes | T27 detailed route and whole sign-off run, 40a1815 |
+| top setup and hold, sign-off | met | setup -220.8 ps at SS in func and bist (574 endpoints, TNS -28.1 ns), -4.9 ps at TT (1 endpoint), +110.9 ps at FF, shift met; hold -8.0 ps at SS, -7.2 ps at TT, -23.9 ps at FF (66 endpoints); `scan_out[10]` 19.0 ps over its output budget (T22: setup -247.2 ps, hold -22.5 ps) | T27 whole sign-off run, 40a1815 |
+| top slew, sign-off | 320 ps | 236 pins over at SS, 131 at TT, 155 at FF, worst 569.8 ps at `wire13939/A`, with the limit on the whole design (T22: 453, 268 and 265 pins, worst 1,535 ps at lane 3's `vec_in_first`) | T27 whole sign-off run, 40a1815 |
 | top routing overflow | none | no overflow after the first pass of the global route (560,334 um); 40 tracks in 37 cells with 15% of the horizontal tracks kept back | T14 at 4053459 |
 | south channel, busiest cut | 369 wires (specification) | 534 nets along the channel at x = 337 um after scan (T11: 643) | T14, 4053459, `make congestion` |
 | lane utilization | 54% | 59.1% routed and filled | L9 final, own check `check-utilization` |
 | lane outline | 1.2:1 | 165.7 x 198.7 um (1.199) | L9 final, own check |
-| top channels, aspect | 12 um, about 3.5:1 | 12.0 um, 781.8 x 217.1 um (3.60) | T7 floorplan |
-| flops behind clock gates | 92% | 95.4% of the engine's 42,186 flops: lane 96.0% of 9,189, top own 91.6% of 5,430; top own 91.7% of 5,426 on T22's final database (fails: synthesis left flops whose reset overrides their enable ungated, among them the egress's write pointers and one-hot write selects); top own 96.5% of 5,426 at T23's placement, whose synthesis gates those flops too | L6 and T10 placement reports, 56a70b4; own check on T22 final; T23 placement report, 85e6433 |
+| top channels, aspect | 12 um, about 3.5:1 | 12.0 um, 781.8 x 217.1 um (3.60) | T27 final, own checks |
+| flops behind clock gates | 92% | lane 96.0% of 9,190 (L10 final), top own 96.4% of 5,429 on T27's final database (T22: 91.7%, before synthesis gated flops whose reset overrides their enable) | own check `check-clock-gating`, L10 and T27 |
 | lane gates at the root | one per lane near the root | 4 gates with their falling-edge enable registers next to `clk_core` | T10 placement |
-| SLVT share | at most 35% of cells | 8.3% (lane, L9 final), 3.1% (top, T22 final) | own check |
-| scan chains | at most 500 flops | lane 20 chains of 449 to 460 flops, flushed by the scan shift simulation of L9's final netlist; top and lanes 96 chains of 60 to 460 flops (42,028 flops), flushed by the scan shift simulation of T22's final netlists (`make scan-sim LEVEL=vpe_top`: SCAN PASS, 508 shift cycles) | own check and `make scan-sim`, L9 and T22 |
-| idle and showtime power | 15% and 35% of full load | 2.6% and 6.6% of 214.5 mW (standard cells at TT; the whole workload run 120.9 mW, 156.8 mW with the SRAMs); earlier 1.1% and 5.1% of 183 mW on placed databases (L4 and T2) | own check `make power-ratios` on T22's and L9's final databases, 33b0ab5 |
-| SRAMs enabled in idle | none | 0 of 18 over 512.2 to 4,072.2 ns of the idle run | own check `make sram-idle`, 33b0ab5 |
-| IR drop at 1.25x full load | 3% per rail | VDD 4.87%, VSS 4.96% (top grid alone 4.43% and 4.47% against its 2.25% share, lane grids 0.45% and 0.49% against 0.75%); T2 with L4 after the tree: 4.64% and 4.66% | own check `make ir-drop` on T22's and L9's final databases, 33b0ab5; T2 at 43b031d |
+| SLVT share | at most 35% of cells | 8.3% (lane, L10 final), 6.5% (top, T27 final) | own check |
+| scan chains | at most 500 flops | lane 20 chains of at most 460 flops; top and lanes 96 chains of 59 to 460 flops (42,031 flops), flushed by the scan shift simulation of T27's and L10's final netlists (`make scan-sim LEVEL=vpe_top`: SCAN PASS, 508 shift cycles) | own check and `make scan-sim`, L10 and T27 |
+| idle and showtime power | 15% and 35% of full load | 2.4% and 6.3% of 215.88 mW (standard cells at TT; the whole workload run 121.31 mW) | own check `make power-ratios` on T27's and L10's final databases, 40a1815 |
+| SRAMs enabled in idle | none | 0 of 18 over 502.4 to 4,062.4 ns of the idle run | own check `make sram-idle`, 40a1815 |
+| IR drop at 1.25x full load | 3% per rail | VDD 4.73%, VSS 5.03% (top grid alone 4.30% and 4.54% against its 2.25% share, lane grids 0.47% and 0.51% against 0.75%); T22 with L9: 4.87% and 4.96% | own check `make ir-drop` on T27's and L10's final databases, 40a1815 |
 | mutants | 26 of 30, 14 of 20 | top 29 of 30 and 20 of 20, lane 29 of 30 and 19 of 20; survivors listed under Open | `signoff run --only lock,design,bench,coverage,mutants` at both levels on the RTL of c9933e3 with the present bench (c9933e3: top 28 and 19, lane 29 and 19) |
 | coverage | 90% of lines and branches | top 99.86% and 99.83%, lane 100% and 100% | the same runs on the RTL of c9933e3 with the present bench |
 | four-state simulation | no control output unknown after reset | passes | `make xcheck`, CI |
 
-Not measured yet: a routed top of the RTL of 8b08f23, or of the flow of 85e6433 and later.
+Flat timing and skew across both levels, T27 with L10 (`make check-flat-timing`, sign-off's parasitics): setup -227.8 ps at SS in func and bist, +67.2 ps at FF, shift met; hold -16.3 ps at SS and -23.9 ps at FF; clock skew 272.1 ps at SS and 226.4 ps at FF in `clk_core` against 100 ps (T22 with L9: -474.0 ps and 318.8 ps). All fail and are pending.
 
 ## Whole sign-off run of the lane
 
@@ -72,39 +72,41 @@ The lane's own checks on L9's final database: utilization 59.1% (fails, 54% spec
 
 ## Whole sign-off run of the top
 
-The top's first whole run (`signoff run signoff/vpe_top.toml -j 10 --record`) ran on T22's routed, filled top (global route stage of 68c6cfe, final stage of 5a96006) with the lane views and GDS of L9, with the configuration of c868f65, which lists the register port's clock-domain crossings. It took 131 minutes beside the project's flat timing checks and ended SIGNOFF FAIL: 25 checks passed; routing, clocks, electrical and levels failed, slack is open. runs/signoff.csv holds its figures.
+The top's present whole run (`signoff run signoff/vpe_top.toml -j 11 --record`, 76 minutes) ran on run T27's routed, filled top, built from synthesis with the RTL of 8b08f23 and the flow of 40a1815, with the lane's views and GDS of L10. It ended SIGNOFF OPEN: 26 checks pass, and slack, clocks, electrical and levels are open on their pending rows only. runs/signoff.csv holds its figures, and runs/vpe_top_t27_slack.txt its setup and hold by mode and corner.
 
 | check | result | figure |
 |---|---|---|
-| lock, size, design, structure, equiv, crossings, grid, placement, parasitics, corners, macros, power, lvs, exceptions, constrained, sdc, ir, rtl, goals | pass | size counts the top's own cells only; crossings 11 of 11 with the handshake's synchronizers, both resets and the held data; lvs traces the GDS's metal to the cells' pins (the kit has no deck) and the lanes to their pins |
+| lock, size, design, structure, equiv, crossings, grid, placement, parasitics, corners, macros, exceptions, constrained, sdc, rtl, goals | pass | size counts the top's own cells only (28,828 against at most 54,000); crossings 11 of 11 with the handshake's synchronizers, both resets and the held data |
 | bench, coverage, gatesim, mutants, faults | pass | 14 bench items, 5 coverage items, 20 gate-level items; mutants 2 of 2 items; 5 of 5 planted faults fail their named tests |
-| drc | pass | the kit's deck on 348 of the die's 1,738 windows, 0 violations (218,522 markers in 16 rules that stock blocks break too are not judged) |
-| routing | fail (stale pending row, removed) | nothing failed under `vpe_top:routing`, so the row was removed after the run |
-| slack | open (pending) | setup -247.2 ps at SS in func and bist (452 of 11,842 endpoints, TNS -23.6 ns), from `u_ingress/vec_first_reg` into lane 3's `vec_in_first`; TT -42.6 ps on 2 endpoints; hold -21.0 ps at SS, -10.3 ps at TT, -22.5 ps at FF (85 endpoints, TNS -0.45 ns); `scan_out[11]` misses its output budget by 1.3 ps |
-| electrical | fail (no pending row at the start; `vpe_top:electrical` added) | 221 pins over the 320 ps slew limit at SS, 79 at TT and FF (worst `u_mbist/wire10995/A`, 504.4 ps, and the input buffers behind the stream ports); one output at 23.5 fF against 23.04 fF |
-| clocks | fail (no pending row at the start; `vpe_top:clocks` added) | the clock port drives the four lane gates' falling-edge enable registers directly, as the architecture places them; port register skew 170.8 ps at SS against 44.5 ps; clock slew over 60 ps at 436 of 5,426 pins at TT (worst 155.2 ps) |
-| levels | fail (`vpe_top:levels` added after the run) | the lane's whole run then read SIGNOFF FAIL on its stale electrical row; after the lane's second run, `signoff run signoff/vpe_top.toml --only levels` reads OPEN: the lane is SIGNOFF OPEN on size, rtl and slack, which the pending row now names |
+| drc, lvs, routing | pass | the kit's deck on 348 of the die's 1,738 windows, 0 violations (221,631 markers in 18 rules that stock blocks break too are not judged); lvs traces the GDS's metal to the cells' pins (the kit has no deck) and the lanes to their pins; routing 6 of 6 |
+| power, ir | pass | 99.25 mW on the workload at TT; static drop 1.48% (VDD) and 1.49% (VSS) at most 1.8% |
+| slack | open (pending) | setup -220.8 ps at SS in func and bist (574 of 11,874 endpoints, TNS -28.1 ns), from lane 0's `vec_out_valid` into the enable of an egress clock gate of line 0; TT -4.9 ps on 1 endpoint; FF +110.9 ps; shift met; hold -8.0 ps at SS, -7.2 ps at TT, -23.9 ps at FF (66 endpoints, TNS -0.35 ns); `scan_out[10]` misses its output budget by 19.0 ps |
+| electrical | open (pending) | 236 pins over the 320 ps slew limit at SS, 131 at TT and 155 at FF (worst `wire13939/A`, 569.8 ps); no capacitance over its limit |
+| clocks | open (pending) | the clock port drives the four lane gates' falling-edge enable registers directly, as the architecture places them; port register skew 91.0 ps at SS against 44.5 ps (144 of 481 port registers over); clock slew over 60 ps at 538 of 5,429 pins at TT (worst 174.3 ps) |
+| levels | open (pending) | the lane's whole run on L10 reads SIGNOFF OPEN on size, rtl and slack |
 | frozen, antenna, rebuilt, record | not applicable | the record was written |
 
-The project's own checks on T22's final database: channels 12.0 um, aspect 3.60, four lane gates within 4.5 um of `clk_core`, SLVT 3.1% of cells, chains of at most 460 flops, and the scan shift simulation of the final netlists passes (96 chains, 42,028 flops); clock gating of the top's own flops is 91.7% (4,975 of 5,426) against 92% and fails. Flat timing of both levels' final netlists and sign-off's parasitics, func at SS (`make check-flat-timing CHECK_MODES=func`): setup -474.0 ps (TNS -46.0 ns), hold -30.2 ps (TNS -0.20 ns), and clock skew across the hierarchy 318.8 ps in `clk_core` (earliest 577.1 ps at the egress's write pointer, latest 895.9 ps at an SRAM of lane 0; the lanes' registers span 629.1 to 895.9 ps and the top's 577.1 to 894.2 ps) against 100 ps, and 18.1 ps in `clk_reg`; both fail. At FF: setup -72.3 ps (TNS -0.11 ns), hold -30.1 ps (TNS -3.42 ns), skew 244.9 ps in `clk_core` (earliest at `cfg_ready_q[0]_reg`, latest at error-buffer SRAM A) and 13.3 ps in `clk_reg`; both fail. The four falling-edge enable registers of the lane gates are left out of the skew figure and named in its output; the check stopped on them before (it had never run on a final top). After that change its bad-input test (`make check-flat-timing-fault`) passed again: the check fails with missing files, and with the bad constraints (500 ps core period, late lane clock) it reads setup -863.0 ps and skew 544.6 ps. In shift and bist (`CHECK_MODES=shift`, `CHECK_MODES=bist`, sign-off configuration of fa8ddaa): shift meets setup (+95.7 ps at SS, +447.8 ps at FF) and misses hold by 30.2 and 30.1 ps as func does; bist reads as func (-474.0 ps at SS, -72.3 ps at FF), as the constraints make the two modes differ only in name. The flat setup at SS lies 227 ps below sign-off's on the same path, `u_ingress/vec_first_reg` into lane 3: one INVx5 drives the net to all four lanes' `vec_in_first`, whose slew at lane 3's pin is 1,535 ps. The lane's view times its input from the pin with its own table, while the flat analysis carries that slew into the lane's first buffer (742 ps with the wire, against 512 ps to the pin in sign-off). Neither repair nor sign-off's electrical check saw the slew, since the lanes' views carry no slew limit on their pins and the top's constraints set none; they now set the kit's 320 ps on the whole design (runs/top_layout.rst, T22's flat timing). The misses are in `signoff/pending` (flat_timing, clock_skew, clock_gating).
+The project's own checks on T27's and L10's final databases: channels 12.0 um, aspect 3.60, four lane gates within 4.3 um of `clk_core`, SLVT 6.5% of the top's cells, 96.4% of the top's own flops behind clock gates (passes; T22: 91.7%), chains of at most 460 flops, the scan shift simulation of the final netlists passes (96 chains, 42,031 flops), power ratios pass (2.4% and 6.3%), no SRAM is enabled in idle, and the four-state simulation passes. Flat timing of both levels' final netlists with sign-off's parasitics reads setup -227.8 ps at SS in func and bist and +67.2 ps at FF, hold -16.3 ps at SS and -23.9 ps at FF in every mode, and clock skew across the hierarchy of 272.1 ps at SS and 226.4 ps at FF in `clk_core` against 100 ps; lane 1's registers are clocked about 80 ps after the other lanes'. IR drop at 1.25 times full load fails: VDD 4.73% and VSS 5.03% against 3% (the top grid alone 4.30% and 4.54% against its 2.25% share, the lanes' grids 0.47% and 0.51% against 0.75%). Lane utilization fails as before (59.1%). The misses are in `signoff/pending`. These checks ran one by one beside and after the sign-off run, not as one `make signoff`; runs/top_layout.rst (run T27) says how.
+
+The last top before it, run T22 on the RTL before 8b08f23, read setup -247.2 ps at SS, 453 pins over the slew limit (worst 1,535 ps at lane 3's `vec_in_first`), port register skew 170.8 ps, and flat timing of -474.0 ps with 318.8 ps of skew (runs/top_layout.rst, run T22).
 
 ## Open and closed
 
-Closed: specification, interface and review documents; the whole RTL at full size, frozen at 981a9be, with one change after it for a reason from a run report (c9933e3) and the mends of five port faults, each with a bench test that failed before it (8b08f23); the bench (ten runs) with coverage over 90% at both levels; the S4 check, the read-back at the clamps and the lane gate request check, each seen to fail on a planted fault (`signoff` faults); the idle run's check that every lane clock stops and the update slot check, each seen to fail on the mutant it answers, and on their planted faults (`signoff run signoff/vpe_top.toml --only faults` passed all five faults, 2,601 s, on the RTL and bench of c9933e3, which later commits keep); constraints for both levels and all three modes; placed timing within 45 ps at both levels in func, bist and shift (L6, T11, T12 and T14); the lane from synthesis to GDS on the present RTL with its whole sign-off run (L9, repeated by L10 on a new machine with the top's RTL of 8b08f23: no slew pin over the limit, open only on size, rtl and slack); the top, on the RTL before 8b08f23, from its netlist to GDS with its first whole sign-off run (T22: routed with no router marker; slack, electrical, clocks and levels miss); the first full pass at both levels, with the lane's second whole run (SIGNOFF OPEN), flat timing of both levels in func, shift and bist at SS and FF, power ratios and SRAM idle on the final databases, and every miss in `signoff/pending`; the top's global route without overflow (T14, design review R13); the update bus leaving its send register with no logic after it and the lanes' `upd_ready` registered at the top; the result bus and read data merged in lane order; the lane gate enables registered at the root; the project's own checks (floorplan figures, SLVT share, chains, clock gating, lane gates, flat timing and skew, power ratios, SRAM idle, IR drop, scan shift simulation, four-state simulation), each seen to fail on a bad input.
+Closed: specification, interface and review documents; the whole RTL at full size, frozen at 981a9be, with one change after it for a reason from a run report (c9933e3) and the mends of five port faults, each with a bench test that failed before it (8b08f23); the bench (ten runs) with coverage over 90% at both levels; the S4 check, the read-back at the clamps and the lane gate request check, each seen to fail on a planted fault (`signoff` faults); the idle run's check that every lane clock stops and the update slot check, each seen to fail on the mutant it answers, and on their planted faults (`signoff run signoff/vpe_top.toml --only faults` passed all five faults, 2,192 s, on the RTL and bench of 8b08f23 and 63ea5f3, and again in T27's whole run); constraints for both levels and all three modes; placed timing within 45 ps at both levels in func, bist and shift (L6, T11, T12 and T14); the lane from synthesis to GDS on the present RTL with its whole sign-off run (L9, repeated by L10 on a new machine with the top's RTL of 8b08f23: no slew pin over the limit, open only on size, rtl and slack); the top of the mended RTL from synthesis to GDS with its whole sign-off run (T27: routed with no router marker; SIGNOFF OPEN, slack, electrical, clocks and levels open), after the top on the RTL before 8b08f23 (T22); the top's own clock gating (96.4% on T27's final database); the first full pass at both levels, with the lane's second whole run (SIGNOFF OPEN), flat timing of both levels in func, shift and bist at SS and FF, power ratios and SRAM idle on the final databases, and every miss in `signoff/pending`; the top's global route without overflow (T14, design review R13); the update bus leaving its send register with no logic after it and the lanes' `upd_ready` registered at the top; the result bus and read data merged in lane order; the lane gate enables registered at the root; the project's own checks (floorplan figures, SLVT share, chains, clock gating, lane gates, flat timing and skew, power ratios, SRAM idle, IR drop, scan shift simulation, four-state simulation), each seen to fail on a bad input.
 
 Open:
-- Top layout of the RTL of 8b08f23 (run T26). The repair session's incremental global route stops with `GRT-0232` after setup repair to -178.4 ps and hold repair from -120.0 ps, and a full route of the repaired database ends congested; the cause is not yet found. Until a top of this RTL is routed and judged by a whole sign-off run, the top's sign-off figures are T22's, on the RTL before the mends.
+- Top of the mended RTL (run T27, SIGNOFF OPEN). Setup misses by 220.8 ps at SS on the nets that cross the 782 um row in one cycle: lane 0's `vec_out_valid` through the OR of the lanes' valids into line 0's egress clock gate, which is clocked about 140 ps ahead of its registers, and the ingress's `pin_dir` into the 96 `vec_data` registers; extraction reads 48 ps worse than the global route's -172.6 ps. Hold misses by 23.9 ps at FF on 66 endpoints, mostly shift paths into the ingress's scan inputs. 236 pins stay over the slew limit at SS, among them the result merge inputs of line 0, and the port register skew is 91.0 ps against 44.5 ps. The ECO stage is not in the top's chain. Placement diverged after its routability step (`GPL-0323`) and went back to its best snapshot, as in T26. T26 (the same RTL with the lane's global-route views) stopped in its repair's incremental route on congestion in the south channel under lane 1, the cell where T27's first route at 10% kept back also overflowed by one track; the horizontal layers now keep back 7%.
 - Bench seeds. The bench runs pass with their default seed. A probe of test=backpressure with +seed=1 to 300 found the update slot check failing at a few seeds (2 of 300 on the RTL before 8b08f23, 6 on a tree with two of its changes), where an update read of the same tone and matrix comes before a vector read that the ingress held behind another lane's vector, and the bench then takes the update read for the vector read. On the RTL of 8b08f23, 23 of those 300 seeds fail the direction check's test that the ingress did not turn while the served input offered without a gap. A trace of seeds 19 and 162 shows turns that the interface allows (while neither input has had a `_first` vector, and after tone 511), where the served input's ready, registered at the edge before, lets one more transfer in at the change. So the check misjudges those seeds. A bench change that models both (the turn allowed for one transfer, and each vector's earliest release to the bus from the port transfers) gave 0 failing seeds of 300 in a probe. It still reported the 45 seeds at which the ingress before 8b08f23 turns one vector late. It is not in the bench yet, since coverage, mutants and the planted faults have not been run on it.
-- Top after its first complete pass (T22). Setup misses by 247.2 ps at sign-off (118.2 ps at global route) on the nets that cross the row in one cycle (the ingress's broadcast bus into the lanes, the BIST addresses into lane 3, the slot select that drives all 96 `vec_data` registers, the lanes' results into the egress). The net into the lanes' `vec_in_first` is one INVx5 with a slew of 1.5 ns at lane 3's pin, which repair never saw because the lanes' views carry no slew limit on their pins; the flat check, which carries that slew into the lane, reads -474.0 ps. The constraints now set the 320 ps limit on the whole design, so that repair and sign-off's electrical check see those pins. Three runs of the top's global route since T22 have not beaten it: T25 with the slew limit alone (-125.4 ps; the lanes' pins fall from 1,308 to at most 552 ps of slew, but 50 pins stay over the limit, among them the error-buffer SRAMs' clock pins at 561 ps, which repair leaves alone), T23 from synthesis (-573.9 ps after the incremental route; with 60 um clock repeaters the lanes' clock pins came 171 ps later on the routed wires and the balance delayed every register by about 100 ps), T24 on T21's tree (-70.5 ps after repair on the estimate, -173.4 ps and hold -33.8 ps once the incremental route put the repair's 1,668 cells on wires). The incremental route after repair is where the estimate breaks. Hold repair's buffers on registers that also start setup-critical paths (`slot_valid`, `pin_dir`) cost setup. The ECO stage on the routed top was stopped in its scratch route (14,617 markers after the first iteration). The tree gives port register skew of 170.8 ps and 436 clock pins over 60 ps of slew at TT. Next: the error-buffer SRAMs' clock pins buffered in the tree stage, repeaters planned on the row's long nets before placement's repair, and a route of the repair's cells that is judged after the incremental route rather than before it.
+- Top after its first complete pass (T22, the RTL before 8b08f23, kept as history). Setup missed by 247.2 ps at sign-off (118.2 ps at global route) on the nets that cross the row in one cycle (the ingress's broadcast bus into the lanes, the BIST addresses into lane 3, the slot select that drives all 96 `vec_data` registers, the lanes' results into the egress). The net into the lanes' `vec_in_first` is one INVx5 with a slew of 1.5 ns at lane 3's pin, which repair never saw because the lanes' views carry no slew limit on their pins; the flat check, which carries that slew into the lane, reads -474.0 ps. The constraints now set the 320 ps limit on the whole design, so that repair and sign-off's electrical check see those pins. Three runs of the top's global route since T22 have not beaten it: T25 with the slew limit alone (-125.4 ps; the lanes' pins fall from 1,308 to at most 552 ps of slew, but 50 pins stay over the limit, among them the error-buffer SRAMs' clock pins at 561 ps, which repair leaves alone), T23 from synthesis (-573.9 ps after the incremental route; with 60 um clock repeaters the lanes' clock pins came 171 ps later on the routed wires and the balance delayed every register by about 100 ps), T24 on T21's tree (-70.5 ps after repair on the estimate, -173.4 ps and hold -33.8 ps once the incremental route put the repair's 1,668 cells on wires). The incremental route after repair is where the estimate breaks. Hold repair's buffers on registers that also start setup-critical paths (`slot_valid`, `pin_dir`) cost setup. The ECO stage on the routed top was stopped in its scratch route (14,617 markers after the first iteration). The tree gives port register skew of 170.8 ps and 436 clock pins over 60 ps of slew at TT. Next: the error-buffer SRAMs' clock pins buffered in the tree stage, repeaters planned on the row's long nets before placement's repair, and a route of the repair's cells that is judged after the incremental route rather than before it.
 - Top timing. After global route T14 missed setup by 224.5 ps (TNS -35.1 ns) on the broadcast bus from the ingress into lanes 0, 2 and 3 and at lane 2's reset pin (-187.4 ps); repair stopped with `RSZ-0062`; hold was met (+4.4 ps). A probe of T14's global-routed database with placement parasitics put the cause in the clock tree and in single registers that serve the whole 782 um row: the lanes' clock pins spread by 107 ps, the top's registers ended about 40 ps after the lanes' on average, the gated branches' gates were clocked about 250 ps ahead of their registers, and the BIST, update and read-data buses crossed the row in one cycle. The present tree stage answers the first three (setup -101.9 ps after the tree on T14's scan database with the lane pin balance and the gate delay moved ahead of the gates, worst then the BIST write data into error-buffer SRAM B behind 17 hold buffers, which the SRAM clocking now addresses, then lane 3's BIST inputs and the update bus into lane 3). Lane port registers did not answer the fourth (runs T15 and T16, below). The first full run with the new tree stage (T17) and its repeats T18 and T19 diverged in global placement (`GPL-0305`) after the routability step. With the density penalty growing by at most 3% an iteration (70cd6b5), run T20 placed without divergence: -67.5 ps after scan and repair, -149.5 ps after the tree (TNS -6.84 ns, hold -26.8 ps, 7,308 hold buffers), where error-buffer SRAM B is still clocked 90 ps after the memory test register that drives its write data. T20's global route ended without overflow (548,431 um), and after repair on routed parasitics (`RSZ-0062` again) setup was -190.9 ps (TNS -17.5 ns) on the ingress's broadcast bus into lanes 3 and 0, against T14's -224.5 ps, and hold -4.2 ps. The top is therefore not routed in detail and has no GDS or whole sign-off run. Probes of T20's global route put the 190.9 ps in the clock: routed, the top's registers came 77 ps after the lanes' (826.7 against about 750 ps) and the ingress's another 63 ps later, while the egress's result clock gates, whose enable comes from the lanes, were clocked 230 ps ahead of their registers (the tree stage's hoist skips a gate whose branch holds a dummy load of the tree builder). Taking 71 ps of port delay out moved the miss from the lanes' inputs (-118.4 ps) to those gates (-220.9 ps), so both have to be answered together. The routed clock balance (above) answers both on T20's database (-110.7 ps before repair, TNS -5.1 ns against -24.1 ns), but it is off until the crash in the repair after it is understood. T21 (lane views from the routed lane) reached -86.6 ps after the tree.
 - Lane run L7 (the RTL of c9933e3, with the lane's reset register) is built from synthesis through global route at commit 84e0be3: 93,400 cells, setup -3.2 ps and hold +17.9 ps after the tree with 12,467 hold buffers, setup -1.2 ps and hold -0.3 ps after global route with no overflow, 59% utilization. Run L8 built it again from synthesis at 8b4a819 on a new machine and repeated every stage report of L7 to the last digit through global route. Run L9 built it a third time at 812f37e, repeated L8 through global route, and routed it with no marker in six iterations (1 h 47 min on 12 threads, 542,108 um of wire). Its whole sign-off run is described below.
 - Lane port registers. Runs T15 and T16 tried, for each lane, a copy of the last register of every bus that the top sends to all lanes and registers for the lane's returns (commit b99e4a9). Wherever the copies stood, the row's 450 to 550 um of wire either followed them into the lanes' port budget (T15, -175.6 ps after the tree) or came after the ingress's and the tracking controller's selection logic of about 625 ps ahead of them (T16, -179.0 ps after scan). The change was taken out again (e5f6e8b); a rework needs shorter selection logic ahead of the copies, since the vector latency bound leaves no cycle to add.
 - Top shift mode at FF. Run T12 met shift at placement (+85.2 ps) with the tree for `scan_en`. On T14's global route, a probe in shift mode at SS alone (routed estimates, propagated clocks) gives setup +5.6 ps, on the register handshake bound as in func, and hold +6.2 ps; shift at FF and the routed slews of the `scan_en` tree were not measured.
 - Lane sign-off (L9): setup -37.2 ps at SS on 6 endpoints and hold -0.9 ps at FF on one scan input, left for an ECO on the routed lane (L6 had -30.5 ps and 34 slew pins over 320 ps). The ECO stage is still out of the chain. Its incremental route in L4 broke because the stage extracted parasitics in the routing session, which drops the router's patches from the wires (141,178 patch shapes before the extraction, none after). `flow/eco.tcl` now extracts in a session of its own, whose SPEF matched sign-off's for L6, and routes the changed nets in a scratch session from the DEF with every other net held. On L6 the repair (4 slew buffers, 18 threshold-voltage swaps, 3 hold buffers) estimated setup +10.6 ps at SS and no slew pin over the limit, but the route of its 14 changed nets was stopped in its second iteration (986 markers after the first) to give a full lane route the memory, so the stage has not yet been seen to end clean. On L9 the repair (2 slew buffers, 2 cells sized up, 8 threshold-voltage swaps, 3 pin swaps, 3 hold buffers) estimated setup +11.4 ps at SS, and the scratch route of its 18 changed nets went from 667 markers to 2 and then held at 2 shorts on M2. The stage now also routes the held nets that its markers name and starts the scratch route again, for at most three rounds (7b5fb23); on L9 its second round ended with no marker. Its own extraction of the result then read setup -34.5 ps at SS (TNS -0.11 ns) and hold -5.2 ps at FF: the MAC array's operand paths are met, but `control/cfg_key[3]_reg` into `control/cfg_rdata[26]_reg`, -6.5 ps before, lost 28 ps in one NAND2 whose load is unchanged, and a scan shift path in the update engine misses hold. The repair ran with no parasitics on the nets that it changed (`EST-0027`), so its estimate could not see what their new wires cost. The final stage still starts from the routed database (runs/lane_layout.rst, "ECO rounds on L9's routed lane").
-- Lane views from the routed lane. The routed views had given mean register latencies of 275.1, 198.1 and 154.9 ps at SS, TT and FF for L6, against sign-off's 396, 288 and 228 ps, because the extracted parasitics were never read into the timing engine. The views and the final report now read them back from a SPEF; a view written so from L6's final database gives 427.1 ps at SS. The top's runs use the views from the lane's tree (L7's since run T15).
+- Lane views from the routed lane. The routed views had given mean register latencies of 275.1, 198.1 and 154.9 ps at SS, TT and FF for L6, against sign-off's 396, 288 and 228 ps, because the extracted parasitics were never read into the timing engine. The views and the final report now read them back from a SPEF; a view written so from L6's final database gives 427.1 ps at SS. T27 used the views from L10's final database (mean register latency 399.7 ps at SS); T26 used those of L10's global route (427.6 ps), and its tree then needed 1,722 hold buffers against T27's 6,968.
 - Lane size. 93,400 cells (L7; L6: 93,399) against the 27,000 estimate, with `MAC_CELLS` = 4. The five complex 18x18 multipliers and the reciprocal take about 55,000 cells. `vpe_lane:size` is pending (84,598 cells at sign-off against at most 81,000).
 - Lane utilization is 59.1% routed and filled in L9 (59.0% in L6, 58% in L5) against 54%, mostly hold buffers and repair after placement at 52%.
-- IR drop is 4.87% (VDD) and 4.96% (VSS) against 3% on T22's and L9's final databases (4.66% on the T2 grid). The top's grid takes 4.4% of it; the drop lies in the M7 straps and the vias from the lanes' M6 pins up to M8 (top_placement.rst).
+- IR drop is 4.73% (VDD) and 5.03% (VSS) against 3% on T27's and L10's final databases (T22 with L9: 4.87% and 4.96%; 4.66% on the T2 grid). The top's grid takes 4.3% to 4.5% of it; the drop lies in the M7 straps and the vias from the lanes' M6 pins up to M8 (top_placement.rst).
 - Top own cells are 30,740 (T10) against the 18,000 estimate; the correction trees left in gates added about 7,000.
 - C = 2 is specified and modelled but not built.
 - Mutant survivors. The `signoff` mutants check on the RTL of c9933e3 with the present bench catches top 29 of 30 and 20 of 20 and lane 29 of 30 and 19 of 20, in runs of `signoff run --only lock,design,bench,coverage,mutants` at each level. Two top survivors of the earlier bench are now caught by checks of specified behaviour, and each fails on the mutant it answers:
