@@ -233,7 +233,7 @@ Register map
      -
      - [0] core in reset. Served on ``clk_reg``.
 
-Writes to read-only registers are ignored, and write-only registers read 0. Bits outside a register's fields read 0 and ignore writes. The core registers and counters return to their reset values on a core reset. PORT_STATUS follows ``rst_core_n`` through a synchronizer and is the only register that answers while the core is in reset.
+Writes to read-only registers are ignored, and write-only registers read 0. Bits outside a register's fields read 0 and ignore writes. The core registers and counters return to their reset values on a core reset. PORT_STATUS bit 0 is set within four ``clk_reg`` cycles after ``rst_core_n`` falls, also for a pulse between two ``clk_core`` edges, and cleared within four ``clk_reg`` cycles after the core has left reset and counted 32 ``clk_core`` cycles. PORT_STATUS is the only register that answers while the core is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -325,7 +325,7 @@ Requests that meet
    * - A second memory test start
      - Ignored while a test is running.
    * - Register access during a core reset
-     - Core addresses wait without acknowledge until the core has left reset, and PORT_STATUS is served. An access that the reset interrupts is then acknowledged. A coefficient access (COEF_DATA, or COEF_COMMAND with bit 0 or 1 set) has no effect on staging or matrices, and its read returns 0 or the word read before the reset. Any other write leaves its register at the reset value or at the written value, and any other read returns the register's value from before the reset or from after it.
+     - Core addresses wait without acknowledge until the core has left reset, except an access that the core completed before the reset, which can be acknowledged during it. PORT_STATUS is served. The reset interrupts every access to a core address whose ``reg_req`` rose before ``rst_core_n`` fell or less than one ``clk_reg`` cycle after, unless PORT_STATUS bit 0 was already 1 at the first ``clk_reg`` edge with ``reg_req`` high. An access whose ``reg_req`` rose five or more ``clk_reg`` cycles after ``rst_core_n`` fell is a new access. An access that the reset interrupts is then acknowledged. A coefficient access (COEF_DATA, or COEF_COMMAND with bit 0 or 1 set) took effect before the reset or has none, and its read returns 0 or the word read before the reset. Any other write leaves its register at the reset value or at the written value, and any other read returns the register's value from before the reset or from after it.
    * - Register access around a register reset
      - See resets.
 

@@ -358,7 +358,7 @@ Clocks, resets and modes
      - 300 ps setup, 10 ps hold
      - ``vpe_regport`` and its synchronizers.
 
-The two clocks are asynchronous. Only three things cross between them: the register request and acknowledge handshake, the two resets, and the core-in-reset status bit. Every crossing goes through a two-flop ``vpe_sync``, and the address and data of a register access are held stable while its request is high.
+The two clocks are asynchronous. Only three things cross between them: the register request and acknowledge handshake, the two resets, and the core-in-reset status bit. Every crossing goes through a two-flop ``vpe_sync``, and the address and data of a register access are held stable while its request is high. The core-in-reset bit stays set for 32 ``clk_core`` cycles after the core reset root rises, so that the register port sees every core reset, also a pulse between two ``clk_core`` edges. The register port marks an access when that bit rises after the access was first seen with the core out of reset, and the mark has a synchronizer of its own, since it can rise while the request is high. The core side gives a marked coefficient access no effect. The bit reaches the register port within four of its cycles, long before a core reset's identity write ends, so an access that the reset met on its way is marked before the core side can start it.
 
 .. list-table::
    :header-rows: 1

@@ -9,13 +9,14 @@ module vpe_regport (
   output logic reg_ack,
   output logic [31:0] reg_rdata,
 
-  input  logic core_rst_n,
   output logic xreq,
   output logic xwrite,
   output logic [15:0] xaddr,
   output logic [31:0] xwdata,
+  output logic xcut,
   input  logic xack,
   input  logic xidle,
+  input  logic xup,
   input  logic [31:0] xrdata
 );
 
@@ -33,12 +34,13 @@ module vpe_regport (
   logic core_free;
   logic local_access;
   logic [31:0] local_rdata;
+  logic armed;
 
   // crossing synchronizers
   vpe_sync u_core_sync (
     .clk   (clk),
     .rst_n (1'b1),
-    .d     (core_rst_n),
+    .d     (xup),
     .q     (core_ready)
   );
 
@@ -109,6 +111,26 @@ module vpe_regport (
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // core reset marks
+  // An access to the core side is armed at the first edge that sees the core up while it waits, and a
+  // core reset that the synchronized xup shows after that marks it. The mark stays until the access ends,
+  // so the core side can act on it also after a reset that the request met on its way.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      armed <= 1'b0;
+      xcut <= 1'b0;
+    end else if (!reg_req && state != CROSS) begin
+      armed <= 1'b0;
+      xcut <= 1'b0;
+    end else if (state != RELEASE && !local_access) begin
+      if (core_ready) begin
+        armed <= 1'b1;
+      end else if (armed) begin
+        xcut <= 1'b1;
+      end
     end
   end
 

@@ -8,8 +8,10 @@ module vpe_regs
   input  logic xwrite,
   input  logic [15:0] xaddr,
   input  logic [31:0] xwdata,
+  input  logic xcut,
   output logic xack,
   output logic xidle,
+  output logic xup,
   output logic [31:0] xrdata,
 
   output logic track_enable,
@@ -81,6 +83,8 @@ module vpe_regs
   logic [4:0] status;
   logic held;
   logic answered;
+  logic cut;
+  logic [4:0] up_count;
 
   // request synchronizer
   vpe_sync u_request_sync (
@@ -90,12 +94,39 @@ module vpe_regs
     .q     (request)
   );
 
+  vpe_sync u_cut_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (xcut),
+    .q     (cut)
+  );
+
+  // core up
+  // A reset pulse between two edges holds rst_n low for four edges only, which the register side could
+  // miss. xup therefore stays low for 32 more cycles, so that the register side sees every core reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      up_count <= '0;
+      xup <= 1'b0;
+    end else begin
+      if (!xup) begin
+        up_count <= up_count + 5'd1;
+      end
+      if (up_count == 5'd31) begin
+        xup <= 1'b1;
+      end
+    end
+  end
+
   // interrupted access
   // A request still high after a core reset belongs to an access that the reset cut short. The two flags
   // have no reset, so that they outlive it, and clear when the request falls. Such an access is
   // acknowledged with no effect once it had been acknowledged before, since the register side may be
   // taking its read data, and when it is a coefficient access, since COEF_SELECT has lost the host's
-  // selection. Other accesses are served again.
+  // selection. Other accesses are served again. A request that crosses while the reset acts can reach
+  // this side only after it, so the register side also marks every access that a core reset has met
+  // (xcut). It marks one that was on its way here within about four register cycles of the reset, long
+  // before the identity write ends, so a coefficient access checks the mark up to the bus request.
   always_ff @(posedge clk) begin
     if (!request) begin
       held <= 1'b0;
@@ -155,7 +186,7 @@ module vpe_regs
         IDLE: begin
           if (request) begin
             xidle <= 1'b0;
-            if (coef_access && !held) begin
+            if (coef_access && !held && !cut) begin
               state <= COEF_WAIT;
             end else begin
               xack <= 1'b1;
@@ -164,7 +195,10 @@ module vpe_regs
           end
         end
         COEF_WAIT: begin
-          if (!bist_busy && &cfg_ready) begin
+          if (cut) begin
+            xack <= 1'b1;
+            state <= ACK;
+          end else if (!bist_busy && &cfg_ready) begin
             bus_request <= 1'b1;
             state <= BUS_WAIT;
           end
@@ -213,8 +247,10 @@ module vpe_regs
 
   // read data
   always_ff @(posedge clk) begin
-    if (state == IDLE && request && !answered && (!coef_access || held)) begin
+    if (state == IDLE && request && !answered && (!coef_access || held || cut)) begin
       xrdata <= (xwrite || coef_access) ? 32'd0 : read_value;
+    end else if (state == COEF_WAIT && cut) begin
+      xrdata <= 32'd0;
     end else if (state == LANE_WAIT && |cfg_ack) begin
       xrdata <= xwrite ? 32'd0 : cfg_rdata;
     end

@@ -113,6 +113,8 @@ module vpe_top
   logic [31:0] xwdata;
   logic xack;
   logic xidle;
+  logic xcut;
+  logic xup;
   logic [31:0] xrdata;
 
   // tracking setup
@@ -358,13 +360,14 @@ module vpe_top
     .reg_wdata  (reg_wdata),
     .reg_ack    (reg_ack),
     .reg_rdata  (reg_rdata),
-    .core_rst_n (core_rst_n),
     .xreq       (xreq),
     .xwrite     (xwrite),
     .xaddr      (xaddr),
     .xwdata     (xwdata),
+    .xcut       (xcut),
     .xack       (xack),
     .xidle      (xidle),
+    .xup        (xup),
     .xrdata     (xrdata)
   );
 
@@ -375,8 +378,10 @@ module vpe_top
     .xwrite         (xwrite),
     .xaddr          (xaddr),
     .xwdata         (xwdata),
+    .xcut           (xcut),
     .xack           (xack),
     .xidle          (xidle),
+    .xup            (xup),
     .xrdata         (xrdata),
     .track_enable   (track_enable),
     .step           (step),

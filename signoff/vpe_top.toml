@@ -50,8 +50,8 @@ reason = "scan flops and the top's own chains are added by the flow after synthe
 # status bit (architecture, clocks and resets)
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regport.xreq_reg", "u_regs.xack_reg", "u_regs.xidle_reg", "core_rst_n_reg"]
-reason = "request, acknowledge, idle and core-in-reset levels, each into a two-flop synchronizer of the other domain"
+from = ["u_regport.xreq_reg", "u_regport.xcut_reg", "u_regs.xack_reg", "u_regs.xidle_reg", "u_regs.xup_reg"]
+reason = "request, core reset mark, acknowledge, idle and core-in-reset levels, each into a two-flop synchronizer of the other domain"
 
 [[crossing]]
 scheme = "reset"

@@ -2116,6 +2116,236 @@ module vpe_top_tb;
       fail($sformatf("access of address %h with data %h cut by a core reset not acknowledged", addr, data));
   endtask
 
+  // coefficient access at a core reset
+  typedef struct {
+    bit acknowledged;
+    int fall_ps;
+    int width_ps;
+    bit zero_staged;
+    bit tone_staged;
+  } cut_access_t;
+
+  // time to the next rising edge of clk_core, 0 at an edge
+  function automatic int core_edge_distance();
+    longint period;
+    longint now;
+    period = longint'(low_ps + high_ps);
+    now = longint'($realtime * 1000.0);
+    return int'((period - (now - longint'(low_ps)) % period) % period);
+  endfunction
+
+  // A version that the bench adds only as a suspect is removed again unless a vector has used it.
+  function automatic bit suspect_used(int m, int t, int index);
+    if (seen[m][t] >= index)
+      return 1;
+    void'(history[m][t].pop_back());
+    void'(visible[m][t].pop_back());
+    return 0;
+  endfunction
+
+  // A coefficient access of the selected tone is cut by a core reset that falls delay_ps after the clk_reg
+  // edge t0, or 60 ps after the first clk_core edge from then on with after_edge. A pulse shorter than a
+  // clk_core period that would reach the next edge falls 40 ps after that edge instead, so that it stays
+  // between two edges. With no idle cycles the last staging word and the access are driven on falling edges
+  // of clk_reg, and the access is raised as soon as that word's reg_ack is low, so t0 is the first edge to
+  // sample it, the one after the edge at which reg_ack fell. With idle cycles the bench's host raises the
+  // access at t0, and the design samples it at the next edge. After the identity write, lane 0's staging and
+  // the selected tone's lane's staging are added as suspect versions of tone 0 of matrix 0 and of the
+  // selected tone, and vectors of both tones show whether either was committed.
+  task automatic coef_access_at_core_reset(int tone, bit matrix, bit write, logic [15:0] addr, logic [31:0] data,
+                                           matrix_t zero_staging, matrix_t tone_staging, int idle_cycles,
+                                           int delay_ps, int width_ps, bit after_edge, output cut_access_t outcome);
+    reg_request_t request;
+    logic [31:0] unused;
+    int ticket;
+    int waited;
+    int distance_ps;
+    int zero_index;
+    int tone_index;
+    realtime t0;
+    if (staged[0] !== zero_staging) begin
+      select_tone(0, 0);
+      write_staging(zero_staging);
+      staged[0] = zero_staging;
+    end
+    select_tone(tone, matrix);
+    if (idle_cycles > 0) begin
+      if (staged[tone % 4] !== tone_staging)
+        write_staging(tone_staging);
+      staged[tone % 4] = tone_staging;
+      core_cycles(idle_cycles);
+      request = '{default: '0};
+      request.write = write;
+      request.addr = addr;
+      request.data = data;
+      ticket = reg_issued;
+      reg_issued++;
+      reg_queue.push_back(request);
+      @(posedge reg_req);
+      t0 = $realtime;
+    end else begin
+      for (int word = 0; word < 15; word++)
+        write_register(ADDR_COEF_DATA + 16'(word), tone_staging[32 * word +: 32]);
+      staged[tone % 4] = tone_staging;
+
+      // last word and the access on falling edges
+      host_direct = 1;
+      @(negedge clk_reg);
+      direct_start(1, ADDR_COEF_DATA + 16'd15, tone_staging[32 * 15 +: 32]);
+      waited = 0;
+      while (!reg_ack && waited < 400) begin
+        @(negedge clk_reg);
+        waited++;
+      end
+      if (!reg_ack)
+        fail("no reg_ack for COEF_DATA word 15 after 400 register cycles");
+      reg_req <= 1'b0;
+      while (reg_ack && waited < 500) begin
+        @(negedge clk_reg);
+        waited++;
+      end
+      direct_start(write, addr, data);
+      @(posedge clk_reg);
+      t0 = $realtime;
+    end
+
+    // reset
+    #(delay_ps * 1ps);
+    if (after_edge) begin
+      pulse_core_reset(60, width_ps);
+      outcome.fall_ps = int'(($realtime - t0) * 1000.0) - width_ps;
+    end else begin
+      distance_ps = core_edge_distance();
+      if (width_ps < low_ps + high_ps && distance_ps < width_ps + 40)
+        #((distance_ps + 40) * 1ps);
+      outcome.fall_ps = int'(($realtime - t0) * 1000.0);
+      rst_core_n = 1'b0;
+      #(width_ps * 1ps);
+      rst_core_n = 1'b1;
+    end
+    outcome.width_ps = width_ps;
+    core_cycles(3);
+    core_reset_model();
+    if (idle_cycles > 0) begin
+      while (reg_completed <= ticket)
+        @(posedge clk_reg);
+      outcome.acknowledged = !reg_aborted[ticket];
+    end else begin
+      direct_finish(unused, outcome.acknowledged);
+      host_direct = 0;
+    end
+    wait_initialized();
+
+    // suspect versions
+    zero_index = add_version(0, 0, zero_staging, cycle);
+    tone_index = add_version(int'(matrix), tone, tone_staging, cycle);
+    if (matrix == 1'b0) begin
+      push_symbol(0, 0, tone + 1);
+    end else begin
+      push_symbol(0, 0, 1);
+      push_symbol(1, 0, tone + 1);
+    end
+    wait_vectors_done();
+    outcome.zero_staged = suspect_used(0, 0, zero_index);
+    outcome.tone_staged = suspect_used(int'(matrix), tone, tone_index);
+  endtask
+
+  task automatic check_staging(int tone, matrix_t value, string after);
+    matrix_t result;
+    select_tone(tone, 0);
+    read_staging(result);
+    staged[tone % 4] = result;
+    if (result !== value)
+      fail($sformatf("lane %0d staging %h after %s, expected %h", tone % 4, result, after, value));
+  endtask
+
+  task automatic judge_cut_access(string access, int tone, bit matrix, matrix_t zero_staging, matrix_t tone_staging,
+                                  cut_access_t outcome);
+    string cut;
+    cut = $sformatf("a %s, cut by a core reset %0d ps after the first clk_reg edge to sample reg_req and low for %0d ps",
+                    access, outcome.fall_ps, outcome.width_ps);
+    if (!outcome.acknowledged)
+      fail($sformatf("no reg_ack for %s", cut));
+    if (outcome.tone_staged)
+      fail($sformatf("tone %0d matrix %0d precodes with lane %0d's staging after %s, expected identity", tone, matrix,
+                     tone % 4, cut));
+    if (outcome.zero_staged)
+      fail($sformatf("tone 0 matrix 0 precodes with lane 0's staging after %s, expected identity", cut));
+    check_staging(0, zero_staging, cut);
+    check_staging(tone, tone_staging, cut);
+  endtask
+
+  // Lane 0's staging holds one matrix and the selected tone's lane another while a coefficient access raised
+  // right after the last staging write is cut by a core reset. The access must be acknowledged without
+  // effect: both staging registers keep their matrices, and tone 0 of matrix 0 and the selected tone stay
+  // identity. A sweep then moves a short pulse from 0 to 12 ns after a commit raised on an idle port.
+  task automatic coef_accesses_at_core_reset();
+    matrix_t zero_staging;
+    matrix_t tone_staging;
+    matrix_t committed;
+    cut_access_t outcome;
+    string access;
+    string unacknowledged;
+    string tone_committed;
+    string zero_committed;
+    zero_staging = random_matrix(12000, 1);
+
+    // long reset
+    access = "commit of tone 13 matrix 1 raised right after the last staging write";
+    tone_staging = random_matrix(12000, 1);
+    coef_access_at_core_reset(13, 1, 1, ADDR_COEF_COMMAND, 32'd2, zero_staging, tone_staging, 0, 5000, 34000, 0,
+                              outcome);
+    judge_cut_access(access, 13, 1, zero_staging, tone_staging, outcome);
+
+    // pulses between two clk_core edges, 1 to 2 ns after t0
+    access = "commit of tone 14 matrix 0 raised right after the last staging write";
+    tone_staging = random_matrix(12000, 1);
+    coef_access_at_core_reset(14, 0, 1, ADDR_COEF_COMMAND, 32'd2, zero_staging, tone_staging, 0, 900, 218, 1, outcome);
+    judge_cut_access(access, 14, 0, zero_staging, tone_staging, outcome);
+
+    access = "COEF_DATA word 9 write to tone 13 matrix 1 raised right after the last staging write";
+    tone_staging = random_matrix(12000, 1);
+    coef_access_at_core_reset(13, 1, 1, ADDR_COEF_DATA + 16'd9, 32'h1357_2468, zero_staging, tone_staging, 0, 900,
+                              218, 1, outcome);
+    judge_cut_access(access, 13, 1, zero_staging, tone_staging, outcome);
+
+    access = "load of tone 15 matrix 1 raised right after the last staging write";
+    committed = random_matrix(12000, 1);
+    stage(15, 1, committed);
+    commit(15, 1);
+    tone_staging = random_matrix(12000, 1);
+    coef_access_at_core_reset(15, 1, 1, ADDR_COEF_COMMAND, 32'd1, zero_staging, tone_staging, 0, 900, 218, 1, outcome);
+    judge_cut_access(access, 15, 1, zero_staging, tone_staging, outcome);
+
+    // Each check of the sweep collects the pulses that fail it into one message, so that a design that fails
+    // most of them does not reach the bench's limit of ten failures before the sweep ends. Commits leave
+    // staging alone, so it is read once after the sweep.
+    access = "commit of tone 6 matrix 1 raised at a clk_reg edge after 100 idle clk_core cycles";
+    tone_staging = random_matrix(12000, 1);
+    for (int delay = 0; delay <= 12; delay++) begin
+      coef_access_at_core_reset(6, 1, 1, ADDR_COEF_COMMAND, 32'd2, zero_staging, tone_staging, 100, 1000 * delay, 218,
+                                0, outcome);
+      if (!outcome.acknowledged)
+        unacknowledged = {unacknowledged, $sformatf(" %0d", outcome.fall_ps)};
+      if (outcome.tone_staged)
+        tone_committed = {tone_committed, $sformatf(" %0d", outcome.fall_ps)};
+      if (outcome.zero_staged)
+        zero_committed = {zero_committed, $sformatf(" %0d", outcome.fall_ps)};
+    end
+    if (unacknowledged != "")
+      fail($sformatf("no reg_ack for a %s, cut by a core reset pulse of 218 ps falling%s ps after that edge", access,
+                     unacknowledged));
+    if (tone_committed != "")
+      fail($sformatf("tone 6 matrix 1 precodes with lane 2's staging after a %s, cut by a core reset pulse of 218 ps falling%s ps after that edge",
+                     access, tone_committed));
+    if (zero_committed != "")
+      fail($sformatf("tone 0 matrix 0 precodes with lane 0's staging after a %s, cut by a core reset pulse of 218 ps falling%s ps after that edge",
+                     access, zero_committed));
+    access = "the sweep of 13 commits of tone 6 matrix 1, cut by core reset pulses 0 to 12 ns after the clk_reg edge that raised each";
+    check_staging(0, zero_staging, access);
+    check_staging(6, tone_staging, access);
+  endtask
+
   // registers and coefficient access
   task automatic test_coef();
     logic [31:0] data;
@@ -2410,6 +2640,7 @@ module vpe_top_tb;
     load(5, 1, result);
     if (result !== identity())
       fail($sformatf("tone 5 matrix 1 loaded %h after the core resets, expected identity", result));
+    coef_accesses_at_core_reset();
   endtask
 
   // reports and update latency
