@@ -63,13 +63,15 @@ $(POWER_OUT)/vpe_top/power.done: checks/power/power.tcl checks/power/activity.py
 
 POWER_DONE := $(POWER_OUT)/vpe_lane/power.done $(POWER_OUT)/vpe_top/power.done
 
+# A power run that fails stops the check, so that it never judges the results of an earlier layout.
+# The targets below share their runs, so they are made one at a time.
 power-ratios:
-	@$(MAKE) -k $(POWER_DONE) || true
+	@$(MAKE) -k $(POWER_DONE) || { echo "CHECK power-ratios FAIL: a power run did not finish"; exit 1; }
 	/usr/bin/python3 checks/power/power_check.py ratios $(POWER_OUT)
 
 # The same figures with the idle run's results replaced by the full-load run's must fail.
 power-ratios-fault:
-	@$(MAKE) -k $(POWER_DONE) || true
+	@$(MAKE) -k $(POWER_DONE) || { echo "power-ratios-fault: a power run did not finish"; exit 1; }
 	/usr/bin/python3 checks/power/power_check.py ratios-fault $(POWER_OUT) $(POWER_OUT)/fault/ratios
 	@if /usr/bin/python3 checks/power/power_check.py ratios $(POWER_OUT)/fault/ratios > $(POWER_OUT)/fault/ratios.log; then \
 		cat $(POWER_OUT)/fault/ratios.log; echo "power-ratios passed with full-load activity in the idle run"; exit 1; fi
@@ -117,12 +119,12 @@ $(POWER_OUT)/ir/top/VSS.voltage.csv: $(POWER_OUT)/ir/inputs.done checks/power/ir
 POWER_IR := $(foreach part,$(POWER_LANES) top,$(POWER_OUT)/ir/$(part)/VSS.voltage.csv)
 
 ir-drop:
-	@$(MAKE) -k $(POWER_IR) || true
+	@$(MAKE) -k $(POWER_IR) || { echo "CHECK ir-drop FAIL: an IR drop run did not finish"; exit 1; }
 	/usr/bin/python3 checks/power/power_check.py ir $(POWER_OUT) $(POWER_SUPPLY)
 
 # The top fed by one bump in four along each axis must fail.
 ir-drop-fault:
-	@$(MAKE) -k $(POWER_IR) || true
+	@$(MAKE) -k $(POWER_IR) || { echo "ir-drop-fault: an IR drop run did not finish"; exit 1; }
 	rm -rf $(POWER_OUT)/fault/ir
 	mkdir -p $(POWER_OUT)/fault/ir/ir
 	for lane in $(POWER_LANES); do ln -s $(abspath $(POWER_OUT)/ir/$$lane) $(POWER_OUT)/fault/ir/ir/$$lane; done
