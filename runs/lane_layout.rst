@@ -706,3 +706,10 @@ database before the incremental route and lets that route end congested, failing
 report. The lane's stage was run again with it in L10's build folder (3 threads, by the power checks'
 make): its report equals L10's line for line. The lane was not routed again with the changed script;
 the top's run T27 and its sign-off read L10's routed, filled lane.
+
+For run T28 the stamps of L10's routed and final databases and views were refreshed by hand, in the
+order of the stages, so that make takes the lane as up to date after that rerun of its global route
+stage. L10's whole sign-off run was repeated with the top RTL and bench of 18033d4 (``signoff run
+signoff/vpe_lane.toml -j 4 --record``, 163 minutes beside T28's top run): SIGNOFF OPEN on size, rtl
+and slack, 24 checks passing, and a slack table equal to the first run's. Only the bench window (10 ns
+later) and the workload power (20.657 against 20.674 mW) moved.

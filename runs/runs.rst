@@ -777,3 +777,13 @@ on the flow of e0bdf4b.
      - 0 router markers after 12 iterations (478,833 um)
      - 144,954 um2 (88%) after global route
      - top_layout.rst
+   * - T28
+     - 18033d4 RTL, flow of 40a1815 (lane views from L10's final database)
+     - synthesis to GDS, 8 threads to global route, 10 for the detailed route
+     - -56.0 scan, -205.0 tree, -114.2 after setup repair, -157.1 after global route, -211.6 final (flow's extraction)
+     - -0.06 scan, -21.1 tree, -17.42 after global route, -48.49 final
+     - -56.9 tree (7,989 hold buffers), -18.7 after global route (54 more), +8.23 final
+     - none at either route of the global route stage (560,249 and 559,929 um)
+     - 0 router markers after 13 iterations (490,522 um)
+     - 145,347 um2 (88%) final
+     - top_layout.rst

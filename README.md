@@ -2,11 +2,11 @@
 
 Clinker-VPE is a G.fast vectoring engine for one quarter of the band: 4 lines by 512 tones, with downstream precoding and upstream post-compensation sharing one datapath. Each tone-vector is multiplied by a 4x4 complex matrix, and both matrices of every tone are corrected by Sherman-Morrison rank-one updates derived from error reports. The block is built in ASAP7 for 1.125 GHz (889 ps) at SS. The top level `vpe_top` holds the stream ports, the tracking controller with its two 2048x39 error-buffer SRAMs, the register port, the memory BIST controller and the lane clock gates. Four hardened `vpe_lane` instances hold the coefficient banks (four 256x128 SRAMs each), the MAC array, the update engine and the reciprocal.
 
-<img src="runs/vpe_top_t27_final.png" width="700" alt="vpe_top routed and filled (run T27), four lanes east of the error-buffer SRAMs, the south channel along the row">
+<img src="runs/vpe_top_t28_final.png" width="700" alt="vpe_top routed and filled (run T28), four lanes east of the error-buffer SRAMs, the south channel along the row">
 
 <img src="runs/vpe_lane_l9_final.png" width="300" alt="vpe_lane routed and filled (run L9), banks in the north row, ports on the south edge">
 
-The design is not signed off. The RTL was frozen at commit 981a9be, and two changes have followed: a register at the lane's reset pin, with one stage less in the top's reset pipeline (c9933e3, from run T11's report), and mends of five faults at the top's ports (8b08f23), each with a bench test that fails on the RTL before it. The core reset root now stays low for at least four edges, so that a pulse between two clock edges can no longer let the lanes' state from before the reset through. The register port resets from its synchronizer, so `reg_ack` is low from the first `clk_reg` edge after `rst_reg_n` falls. A register access cut by a core reset is acknowledged without effect when it is a coefficient access or had already been acknowledged, so no matrix is written with the reset COEF_SELECT and the read data stays put while the register side takes it. The ingress turns after tone 511 also for a vector that starts to wait at that edge. The lane's sources are unchanged by these mends. Run L10 rebuilt the lane from synthesis on a new machine and repeated run L9 to the last digit; its whole `signoff run` with the mended top RTL and the new bench reads SIGNOFF OPEN, open on size, rtl and slack only (setup -37.2 ps at SS on 6 endpoints, hold -0.9 ps at FF on one). Run T27 built the top of the mended RTL from synthesis to GDS with the lane's views from L10's final database, routed with no marker, and its whole `signoff run` reads SIGNOFF OPEN, open on slack, clocks, electrical and levels only: setup -220.8 ps at SS (574 endpoints) from lane 0's `vec_out_valid` into an egress clock gate's enable, hold -23.9 ps at FF, 236 pins over the 320 ps slew limit at SS (worst 569.8 ps), port register skew 91.0 ps. The project's own checks on T27 with L10 pass except flat timing (-227.8 ps), clock skew across the hierarchy (272.1 ps), IR drop (4.73% and 5.03%) and lane utilization (59.1%). The figures below are T27's and L10's where they name those runs, from commit 40a1815's flow. `make signoff` runs both levels' sign-off runs and then every own check, and fails when any of them fails; for T27 the same steps ran one by one, not as one `make signoff`.
+The design is not signed off. The RTL was frozen at commit 981a9be, and three changes have followed: a register at the lane's reset pin, with one stage less in the top's reset pipeline (c9933e3, from run T11's report), mends of five faults at the top's ports (8b08f23), and a mend of coefficient accesses that a core reset meets on their way to the core side (18033d4), each mend with a bench test that fails on the RTL before it. The core reset root stays low for at least four edges, so that a pulse between two clock edges cannot let the lanes' state from before the reset through. The register port resets from its synchronizer, so `reg_ack` is low from the first `clk_reg` edge after `rst_reg_n` falls. The core side holds its core-up bit (PORT_STATUS) low for 32 cycles after its reset, so the register port sees every core reset, and it marks an access that a core reset met after the port had seen the core up. A coefficient access that a core reset interrupts, marked or cut while on the core side, is acknowledged without effect, so no matrix or staging register is written with the reset COEF_SELECT, and an access already acknowledged keeps its read data while the register side takes it. The ingress turns after tone 511 also for a vector that starts to wait at that edge. The lane's sources are unchanged by these mends. Run L10 rebuilt the lane from synthesis on a new machine and repeated run L9 to the last digit; its second whole `signoff run`, with the top RTL and bench of 18033d4, reads SIGNOFF OPEN, open on size, rtl and slack only (setup -37.2 ps at SS on 6 endpoints, hold -0.9 ps at FF on one), with the same slack table as its first. Run T28 built the top of 18033d4 from synthesis to GDS with the lane's views from L10's final database, routed with no marker. Its whole `signoff run` reads SIGNOFF FAIL: slack, clocks, electrical and levels are open on their pending rows (setup -211.6 ps at SS on 755 endpoints from the ingress into lane 3, hold -54.3 ps at FF, 277 pins over the 320 ps slew limit at SS, port register skew 124.9 ps), and the rtl check reported 2,504 registers differing from the RTL, while the same check run alone on the same files passed 7 of 7 (`vpe_top:rtl`, pending with a 'tool:' reason). The project's own checks on T28 with L10 pass except flat timing in func (setup -279.7 ps at SS, hold -94.0 ps at FF), clock skew across the hierarchy (286.8 ps), IR drop (4.89% and 4.98%) and lane utilization (59.1%). The figures below are T28's and L10's where they name those runs, from commit 18033d4's RTL and 40a1815's flow. `make signoff` runs both levels' sign-off runs and then every own check, and fails when any of them fails; for T28 the same steps ran one by one, partly side by side, not as one `make signoff`.
 
 ## Targets and results
 
@@ -27,32 +27,32 @@ Each figure names its run (runs/runs.rst) and the commit of that run. The README
 | lane power and IR drop, sign-off | reported | 20.65 mW at TT on the workload, static drop 0.77 mV (0.11%) over the lane's M6 pins | L9 whole sign-off run, sources of 812f37e |
 | lane setup WNS at placement, with scan | -45 ps or better | +25.0 ps in func and bist (TNS 0), +3,250 ps in shift | L6, 56a70b4 |
 | top setup WNS at placement, with scan | -45 ps or better | func and bist -15.2 ps (TNS -20 ps, T11; -16.8 ps in T12; -32.7 ps in T14; -67.5 ps in T20 at 70cd6b5) at `scan_out[14]`, shift +85.2 ps (T12); T10 -33.7 ps at lane 3's reset pin, T8 -182.3 ps on upd_ready | T11 at 8dda574, T12 at b2122aa, T14 at 4053459, T10 at 56a70b4 |
-| top setup after the tree | met at sign-off | T27, the RTL of 8b08f23 with the lane's views from L10's final database: -117.5 ps (TNS -8.88 ns), hold -22.7 ps with 6,968 hold buffers. T21, with the lane's views from L9's routed database: -86.6 ps into error-buffer SRAM B's write data (TNS -3.15 ns), hold -9.7 ps with 7,152 hold buffers | T27 at 40a1815; T21 at 7b5fb23 (flow to the tree of 0b72792) |
-| top setup after global route | met at sign-off | T27: -172.6 ps (TNS -11.73 ns), hold +3.66 ps, with 734 more hold buffers, from lane 0's `vec_out_valid` into an egress clock gate's enable; T22 on the RTL before 8b08f23: -118.2 ps (TNS -4.72 ns), hold -0.08 ps | T27 global route stage, 40a1815; T22, 68c6cfe |
-| top routing | no violation, no overflow | no overflow at either global route of the stage (545,732 and 545,922 um) with 7% of the horizontal tracks kept back (one track over in one cell with 10%), 0 router markers after 12 iterations (478,833 um of wire); `signoff` routing passes | T27 detailed route and whole sign-off run, 40a1815 |
-| top setup and hold, sign-off | met | setup -220.8 ps at SS in func and bist (574 endpoints, TNS -28.1 ns), -4.9 ps at TT (1 endpoint), +110.9 ps at FF, shift met; hold -8.0 ps at SS, -7.2 ps at TT, -23.9 ps at FF (66 endpoints); `scan_out[10]` 19.0 ps over its output budget (T22: setup -247.2 ps, hold -22.5 ps) | T27 whole sign-off run, 40a1815 |
-| top slew, sign-off | 320 ps | 236 pins over at SS, 131 at TT, 155 at FF, worst 569.8 ps at `wire13939/A`, with the limit on the whole design (T22: 453, 268 and 265 pins, worst 1,535 ps at lane 3's `vec_in_first`) | T27 whole sign-off run, 40a1815 |
+| top setup after the tree | met at sign-off | T28, the RTL of 18033d4 with the lane's views from L10's final database: -205.0 ps (TNS -21.1 ns), hold -56.9 ps with 7,989 hold buffers, from `ds_out_ready` and lane 0's `vec_out_valid` into line 3's egress clock gate enables; T27, the RTL of 8b08f23: -117.5 ps (TNS -8.88 ns), hold -22.7 ps with 6,968 hold buffers | T28 tree stage, 18033d4 |
+| top setup after global route | met at sign-off | T28: -157.1 ps (TNS -17.42 ns), hold -18.7 ps, with 54 more hold buffers, from the update bus into lane 3; T27: -172.6 ps (TNS -11.73 ns), hold +3.66 ps | T28 global route stage, 18033d4 |
+| top routing | no violation, no overflow | no overflow at either global route of the stage (560,249 and 559,929 um) with 7% of the horizontal tracks kept back, 0 router markers after 13 iterations (490,522 um of wire, 486,779 vias) | T28, 18033d4 |
+| top setup and hold, sign-off | met | setup -211.6 ps at SS in func and bist (755 endpoints, TNS -46.2 ns), -28.9 ps at TT (5 endpoints), FF +62.4 ps; shift met (+5.9 ps at SS); `ds_out_valid` 144.6 ps over its output budget; hold -37.4 ps at SS, -38.9 ps at TT, -54.3 ps at FF (316 endpoints, TNS -3.23 ns) (T27: setup -220.8 ps, hold -23.9 ps) | T28 whole sign-off run, 18033d4 |
+| top slew, sign-off | 320 ps | 277 pins over at SS, 224 at TT, 224 at FF, worst 927.6 ps at `u_lane2/upd_valid`; one output 23.62 fF against 23.04 fF (T27: 236, 131 and 155 pins, worst 569.8 ps) | T28 whole sign-off run, 18033d4 |
 | top routing overflow | none | no overflow after the first pass of the global route (560,334 um); 40 tracks in 37 cells with 15% of the horizontal tracks kept back | T14 at 4053459 |
 | south channel, busiest cut | 369 wires (specification) | 534 nets along the channel at x = 337 um after scan (T11: 643) | T14, 4053459, `make congestion` |
 | lane utilization | 54% | 59.1% routed and filled | L9 final, own check `check-utilization` |
 | lane outline | 1.2:1 | 165.7 x 198.7 um (1.199) | L9 final, own check |
-| top channels, aspect | 12 um, about 3.5:1 | 12.0 um, 781.8 x 217.1 um (3.60) | T27 final, own checks |
-| flops behind clock gates | 92% | lane 96.0% of 9,190 (L10 final), top own 96.4% of 5,429 on T27's final database (T22: 91.7%, before synthesis gated flops whose reset overrides their enable) | own check `check-clock-gating`, L10 and T27 |
+| top channels, aspect | 12 um, about 3.5:1 | 12.0 um, 781.8 x 217.1 um (3.60) | T28 final, own checks |
+| flops behind clock gates | 92% | lane 96.0% of 9,190 (L10 final), top own 96.3% of 5,439 on T28's final database (T22: 91.7%, before synthesis gated flops whose reset overrides their enable) | own check `check-clock-gating`, L10 and T28 |
 | lane gates at the root | one per lane near the root | 4 gates with their falling-edge enable registers next to `clk_core` | T10 placement |
-| SLVT share | at most 35% of cells | 8.3% (lane, L10 final), 6.5% (top, T27 final) | own check |
-| scan chains | at most 500 flops | lane 20 chains of at most 460 flops; top and lanes 96 chains of 59 to 460 flops (42,031 flops), flushed by the scan shift simulation of T27's and L10's final netlists (`make scan-sim LEVEL=vpe_top`: SCAN PASS, 508 shift cycles) | own check and `make scan-sim`, L10 and T27 |
-| idle and showtime power | 15% and 35% of full load | 2.4% and 6.3% of 215.88 mW (standard cells at TT; the whole workload run 121.31 mW) | own check `make power-ratios` on T27's and L10's final databases, 40a1815 |
-| SRAMs enabled in idle | none | 0 of 18 over 502.4 to 4,062.4 ns of the idle run | own check `make sram-idle`, 40a1815 |
-| IR drop at 1.25x full load | 3% per rail | VDD 4.73%, VSS 5.03% (top grid alone 4.30% and 4.54% against its 2.25% share, lane grids 0.47% and 0.51% against 0.75%); T22 with L9: 4.87% and 4.96% | own check `make ir-drop` on T27's and L10's final databases, 40a1815 |
+| SLVT share | at most 35% of cells | 8.3% (lane, L10 final), 3.9% (top, T28 final) | own check |
+| scan chains | at most 500 flops | lane 20 chains of at most 460 flops; top and lanes 96 chains of 61 to 460 flops (42,040 flops), flushed by the scan shift simulation of T28's and L10's final netlists (`make scan-sim LEVEL=vpe_top`: SCAN PASS, 508 shift cycles) | own check and `make scan-sim`, L10 and T28 |
+| idle and showtime power | 15% and 35% of full load | 3.2% and 7.2% of 216.63 mW (standard cells at TT; the whole workload run 122.73 mW) | own check `make power-ratios` on T28's and L10's final databases, 18033d4 |
+| SRAMs enabled in idle | none | 0 of 18 over 512.2 to 4,072.2 ns of the idle run | own check `make sram-idle`, 18033d4 |
+| IR drop at 1.25x full load | 3% per rail | VDD 4.89%, VSS 4.98% (top grid alone 4.44% and 4.49% against its 2.25% share, lane grids 0.45% and 0.49% against 0.75%); T27 with L10: 4.73% and 5.03% | own check `make ir-drop` on T28's and L10's final databases |
 | mutants | 26 of 30, 14 of 20 | top 29 of 30 and 20 of 20, lane 29 of 30 and 19 of 20; survivors listed under Open | `signoff run --only lock,design,bench,coverage,mutants` at both levels on the RTL of c9933e3 with the present bench (c9933e3: top 28 and 19, lane 29 and 19) |
 | coverage | 90% of lines and branches | top 99.86% and 99.83%, lane 100% and 100% | the same runs on the RTL of c9933e3 with the present bench |
 | four-state simulation | no control output unknown after reset | passes | `make xcheck`, CI |
 
-Flat timing and skew across both levels, T27 with L10 (`make check-flat-timing`, sign-off's parasitics): setup -227.8 ps at SS in func and bist, +67.2 ps at FF, shift met; hold -16.3 ps at SS and -23.9 ps at FF; clock skew 272.1 ps at SS and 226.4 ps at FF in `clk_core` against 100 ps (T22 with L9: -474.0 ps and 318.8 ps). All fail and are pending.
+Flat timing and skew across both levels, T28 with L10 (`make check-flat-timing`, sign-off's parasitics of T28's and L10's runs of 18033d4): in func, setup -279.7 ps at SS and +22.2 ps at FF, hold -63.0 ps at SS and -94.0 ps at FF, and clock skew 286.8 ps at SS and 212.9 ps at FF in `clk_core` against 100 ps; the shift and bist sessions were stopped before they ended, to leave the cores to the sign-off runs, and are not judged (T27 with L10: -227.8 ps and 272.1 ps; T22 with L9: -474.0 ps and 318.8 ps). All fail and are pending.
 
 ## Whole sign-off run of the lane
 
-The lane's second whole run (`signoff run signoff/vpe_lane.toml -j 8 --record`, sign-off configuration of fa8ddaa, about 75 minutes) judged the same routed, filled lane of run L9 after the stale electrical row had gone: SIGNOFF OPEN, 24 checks pass, and size, rtl and slack are open on their pending rows only. Every figure it recorded equals the first run's to the last digit, so runs/signoff.csv is unchanged; setup and hold by mode and corner are in runs/vpe_lane_l9_slack.txt (made by runs/slack_table.py from the run's report). The table below is the first run's, with the electrical row as the second run found it. The lane's first whole run (`signoff run signoff/vpe_lane.toml -j 10 --record`) ran on the routed, filled lane of run L9, built from the sources of commit 812f37e (the RTL of c9933e3). It took 65 minutes while the top's stages and the lane's ECO ran beside it. Its verdict is SIGNOFF FAIL on a single item: electrical found no pin over a limit, so the pending row `vpe_lane:electrical` had nothing under it, and the row was removed after the run. Size, rtl and slack failed only on items listed in `signoff/pending`. runs/signoff.csv holds this run's figures. The run before it, on L6 (64929a5, the RTL before c9933e3), ended SIGNOFF OPEN with 34 slew pins on the electrical row.
+The lane's present whole run (`signoff run signoff/vpe_lane.toml -j 4 --record`, 163 minutes beside T28's top run) judged L10's routed, filled lane with the top RTL and bench of 18033d4: SIGNOFF OPEN, 24 checks pass, and size, rtl and slack are open on their pending rows only. Its slack table equals L10's first run's (runs/vpe_lane_l10_slack.txt); of the recorded figures only the bench window (388.3 to 13,412.7 ns, 10 ns later, since register accesses after the bench's reset now wait for the core-up bit) and the workload power (20.657 against 20.674 mW) moved. The lane's second whole run (`signoff run signoff/vpe_lane.toml -j 8 --record`, sign-off configuration of fa8ddaa, about 75 minutes) judged the same routed, filled lane of run L9 after the stale electrical row had gone: SIGNOFF OPEN, 24 checks pass, and size, rtl and slack are open on their pending rows only. Every figure it recorded equals the first run's to the last digit, so runs/signoff.csv is unchanged; setup and hold by mode and corner are in runs/vpe_lane_l9_slack.txt (made by runs/slack_table.py from the run's report). The table below is the first run's, with the electrical row as the second run found it. The lane's first whole run (`signoff run signoff/vpe_lane.toml -j 10 --record`) ran on the routed, filled lane of run L9, built from the sources of commit 812f37e (the RTL of c9933e3). It took 65 minutes while the top's stages and the lane's ECO ran beside it. Its verdict is SIGNOFF FAIL on a single item: electrical found no pin over a limit, so the pending row `vpe_lane:electrical` had nothing under it, and the row was removed after the run. Size, rtl and slack failed only on items listed in `signoff/pending`. runs/signoff.csv holds this run's figures. The run before it, on L6 (64929a5, the RTL before c9933e3), ended SIGNOFF OPEN with 34 slew pins on the electrical row.
 
 | check | result | figure |
 |---|---|---|
@@ -72,30 +72,32 @@ The lane's own checks on L9's final database: utilization 59.1% (fails, 54% spec
 
 ## Whole sign-off run of the top
 
-The top's present whole run (`signoff run signoff/vpe_top.toml -j 11 --record`, 76 minutes) ran on run T27's routed, filled top, built from synthesis with the RTL of 8b08f23 and the flow of 40a1815, with the lane's views and GDS of L10. It ended SIGNOFF OPEN: 26 checks pass, and slack, clocks, electrical and levels are open on their pending rows only. runs/signoff.csv holds its figures, and runs/vpe_top_t27_slack.txt its setup and hold by mode and corner.
+The top's present whole run (`signoff run signoff/vpe_top.toml -j 8 --record`, 158 minutes) ran on run T28's routed, filled top, built from synthesis with the RTL of 18033d4 and the flow of 40a1815, with the lane's views and GDS of L10, beside the lane's own whole run. It ended SIGNOFF FAIL: slack, clocks, electrical and levels are open on their pending rows, and rtl failed in the run but passed run alone. runs/signoff.csv holds its figures, and runs/vpe_top_t28_slack.txt its setup and hold by mode and corner.
 
 | check | result | figure |
 |---|---|---|
-| lock, size, design, structure, equiv, crossings, grid, placement, parasitics, corners, macros, exceptions, constrained, sdc, rtl, goals | pass | size counts the top's own cells only (28,828 against at most 54,000); crossings 11 of 11 with the handshake's synchronizers, both resets and the held data |
-| bench, coverage, gatesim, mutants, faults | pass | 14 bench items, 5 coverage items, 20 gate-level items; mutants 2 of 2 items; 5 of 5 planted faults fail their named tests |
-| drc, lvs, routing | pass | the kit's deck on 348 of the die's 1,738 windows, 0 violations (221,631 markers in 18 rules that stock blocks break too are not judged); lvs traces the GDS's metal to the cells' pins (the kit has no deck) and the lanes to their pins; routing 6 of 6 |
-| power, ir | pass | 99.25 mW on the workload at TT; static drop 1.48% (VDD) and 1.49% (VSS) at most 1.8% |
-| slack | open (pending) | setup -220.8 ps at SS in func and bist (574 of 11,874 endpoints, TNS -28.1 ns), from lane 0's `vec_out_valid` into the enable of an egress clock gate of line 0; TT -4.9 ps on 1 endpoint; FF +110.9 ps; shift met; hold -8.0 ps at SS, -7.2 ps at TT, -23.9 ps at FF (66 endpoints, TNS -0.35 ns); `scan_out[10]` misses its output budget by 19.0 ps |
-| electrical | open (pending) | 236 pins over the 320 ps slew limit at SS, 131 at TT and 155 at FF (worst `wire13939/A`, 569.8 ps); no capacitance over its limit |
-| clocks | open (pending) | the clock port drives the four lane gates' falling-edge enable registers directly, as the architecture places them; port register skew 91.0 ps at SS against 44.5 ps (144 of 481 port registers over); clock slew over 60 ps at 538 of 5,429 pins at TT (worst 174.3 ps) |
-| levels | open (pending) | the lane's whole run on L10 reads SIGNOFF OPEN on size, rtl and slack |
+| lock, size, design, structure, equiv, crossings, grid, placement, parasitics, corners, macros, exceptions, constrained, sdc, goals | pass | size counts the top's own cells only (28,938 against at most 54,000); crossings 11 of 11 with the handshake's synchronizers (the core reset mark and the core-up bit among them), both resets and the held data |
+| bench, coverage, gatesim, mutants, faults | pass | 14 bench items, 5 coverage items, 20 gate-level items; mutants 2 of 2 items; faults 5 of 5 planted faults fail their named tests |
+| drc, lvs, routing | pass | the kit's deck on 348 of the die's 1,738 windows, 0 violations (223,291 markers in rules that stock blocks break too are not judged); lvs traces the GDS's metal to the cells' pins (the kit has no deck) and the lanes to their pins; routing 6 of 6 |
+| power, ir | pass | 18.82 mW on the workload at TT (T27: 99.25 mW; the change is not traced); static drop 0.61% (VDD) and 1.08% (VSS) at most 1.8% |
+| slack | open (pending) | setup -211.6 ps at SS in func and bist (755 of 11,894 endpoints, TNS -46.2 ns), from the ingress's `vec_data` registers into lane 3's `vec_in_data`; TT -28.9 ps on 5 endpoints; FF +62.4 ps; shift met (+5.9 ps at SS); hold -37.4 ps at SS, -38.9 ps at TT, -54.3 ps at FF (316 endpoints, TNS -3.23 ns); `ds_out_valid` misses its output budget by 144.6 ps |
+| electrical | open (pending) | 277 pins over the 320 ps slew limit at SS, 224 at TT and 224 at FF (worst `u_lane2/upd_valid`, 927.6 ps); one output at 23.62 fF against 23.04 fF |
+| clocks | open (pending) | the clock port drives the four lane gates' falling-edge enable registers directly, as the architecture places them; port register skew 124.9 ps at SS against 44.5 ps (206 of 482 port registers over); clock slew over 60 ps at 544 of 5,439 pins at TT (worst 189.8 ps) |
+| levels | open (pending) | the lane's own whole run was going beside this one, so no lane run had judged the lane's GDS; the lane's run finished after it, reading SIGNOFF OPEN on size, rtl and slack, and `--only levels` run then reads the lane's report as OPEN |
+| rtl | fail in the run, pass alone; pending (`tool:`) | in the run 2,504 of 5,368 registers and 44 lane BIST inputs differed, with 40 RTL and 53 netlist registers unpartnered; `--only rtl` on the same files passed 7 of 7 in 155 s |
 | frozen, antenna, rebuilt, record | not applicable | the record was written |
 
-The project's own checks on T27's and L10's final databases: channels 12.0 um, aspect 3.60, four lane gates within 4.3 um of `clk_core`, SLVT 6.5% of the top's cells, 96.4% of the top's own flops behind clock gates (passes; T22: 91.7%), chains of at most 460 flops, the scan shift simulation of the final netlists passes (96 chains, 42,031 flops), power ratios pass (2.4% and 6.3%), no SRAM is enabled in idle, and the four-state simulation passes. Flat timing of both levels' final netlists with sign-off's parasitics reads setup -227.8 ps at SS in func and bist and +67.2 ps at FF, hold -16.3 ps at SS and -23.9 ps at FF in every mode, and clock skew across the hierarchy of 272.1 ps at SS and 226.4 ps at FF in `clk_core` against 100 ps; lane 1's registers are clocked about 80 ps after the other lanes'. IR drop at 1.25 times full load fails: VDD 4.73% and VSS 5.03% against 3% (the top grid alone 4.30% and 4.54% against its 2.25% share, the lanes' grids 0.47% and 0.51% against 0.75%). Lane utilization fails as before (59.1%). The misses are in `signoff/pending`. These checks ran one by one beside and after the sign-off run, not as one `make signoff`; runs/top_layout.rst (run T27) says how.
+The project's own checks on T28's and L10's final databases: channels 12.0 um, aspect 3.60, four lane gates within 4.4 um of `clk_core`, SLVT 3.9% of the top's cells, 96.3% of the top's own flops behind clock gates, chains of at most 460 flops, the scan shift simulation of the final netlists passes (96 chains, 42,040 flops), power ratios pass (3.2% and 7.2%), no SRAM is enabled in idle, and the four-state simulation passes. Flat timing of both levels' final netlists with sign-off's parasitics reads, in func, setup -279.7 ps at SS and +22.2 ps at FF, hold -63.0 ps at SS and -94.0 ps at FF, and clock skew across the hierarchy of 286.8 ps at SS and 212.9 ps at FF in `clk_core` against 100 ps; shift and bist were not judged on T28. IR drop at 1.25 times full load fails: VDD 4.89% and VSS 4.98% against 3%. Lane utilization fails as before (59.1%). The misses are in `signoff/pending`. The power ratios and IR drop targets now fail when one of their runs fails, instead of judging the results of an earlier layout that remain on disk, and they are made one at a time, since side by side they share one bench build (runs/top_layout.rst, run T28). These checks ran one by one beside and after the sign-off runs, not as one `make signoff`.
 
-The last top before it, run T22 on the RTL before 8b08f23, read setup -247.2 ps at SS, 453 pins over the slew limit (worst 1,535 ps at lane 3's `vec_in_first`), port register skew 170.8 ps, and flat timing of -474.0 ps with 318.8 ps of skew (runs/top_layout.rst, run T22).
+The tops before it, run T27 on the RTL of 8b08f23 (setup -220.8 ps, hold -23.9 ps at FF, 236 slew pins, port register skew 91.0 ps, SIGNOFF OPEN), and run T22 on the RTL before 8b08f23, which read setup -247.2 ps at SS, 453 pins over the slew limit (worst 1,535 ps at lane 3's `vec_in_first`), port register skew 170.8 ps, and flat timing of -474.0 ps with 318.8 ps of skew (runs/top_layout.rst, run T22).
 
 ## Open and closed
 
-Closed: specification, interface and review documents; the whole RTL at full size, frozen at 981a9be, with one change after it for a reason from a run report (c9933e3) and the mends of five port faults, each with a bench test that failed before it (8b08f23); the bench (ten runs) with coverage over 90% at both levels; the S4 check, the read-back at the clamps and the lane gate request check, each seen to fail on a planted fault (`signoff` faults); the idle run's check that every lane clock stops and the update slot check, each seen to fail on the mutant it answers, and on their planted faults (`signoff run signoff/vpe_top.toml --only faults` passed all five faults, 2,192 s, on the RTL and bench of 8b08f23 and 63ea5f3, and again in T27's whole run); constraints for both levels and all three modes; placed timing within 45 ps at both levels in func, bist and shift (L6, T11, T12 and T14); the lane from synthesis to GDS on the present RTL with its whole sign-off run (L9, repeated by L10 on a new machine with the top's RTL of 8b08f23: no slew pin over the limit, open only on size, rtl and slack); the top of the mended RTL from synthesis to GDS with its whole sign-off run (T27: routed with no router marker; SIGNOFF OPEN, slack, electrical, clocks and levels open), after the top on the RTL before 8b08f23 (T22); the top's own clock gating (96.4% on T27's final database); the first full pass at both levels, with the lane's second whole run (SIGNOFF OPEN), flat timing of both levels in func, shift and bist at SS and FF, power ratios and SRAM idle on the final databases, and every miss in `signoff/pending`; the top's global route without overflow (T14, design review R13); the update bus leaving its send register with no logic after it and the lanes' `upd_ready` registered at the top; the result bus and read data merged in lane order; the lane gate enables registered at the root; the project's own checks (floorplan figures, SLVT share, chains, clock gating, lane gates, flat timing and skew, power ratios, SRAM idle, IR drop, scan shift simulation, four-state simulation), each seen to fail on a bad input.
+Closed: specification, interface and review documents; the whole RTL at full size, frozen at 981a9be, with one change after it for a reason from a run report (c9933e3), and the mends of five port faults (8b08f23) and of coefficient accesses that a core reset meets on their way to the core side (18033d4), each with a bench test that failed before it; the bench (ten runs) with coverage over 90% at both levels; the S4 check, the read-back at the clamps and the lane gate request check, each seen to fail on a planted fault (`signoff` faults); the idle run's check that every lane clock stops and the update slot check, each seen to fail on the mutant it answers, and on their planted faults (`signoff run signoff/vpe_top.toml --only faults` passed all five faults, 2,192 s, on the RTL and bench of 8b08f23 and 63ea5f3, and again in T28's whole run on 18033d4 (2,880 s)); constraints for both levels and all three modes; placed timing within 45 ps at both levels in func, bist and shift (L6, T11, T12 and T14); the lane from synthesis to GDS on the present RTL with its whole sign-off run (L9, repeated by L10 on a new machine with the top's RTL of 8b08f23: no slew pin over the limit, open only on size, rtl and slack); the top of the RTL of 18033d4 from synthesis to GDS with its whole sign-off run (T28: routed with no router marker; SIGNOFF FAIL on rtl, which passed run alone and is pending with a 'tool:' reason; slack, electrical, clocks and levels open), after the tops on the RTL of 8b08f23 (T27) and before it (T22); the top's own clock gating (96.3% on T28's final database); the first full pass at both levels, with the lane's second whole run (SIGNOFF OPEN), flat timing of both levels in func, shift and bist at SS and FF, power ratios and SRAM idle on the final databases, and every miss in `signoff/pending`; the top's global route without overflow (T14, design review R13); the update bus leaving its send register with no logic after it and the lanes' `upd_ready` registered at the top; the result bus and read data merged in lane order; the lane gate enables registered at the root; the project's own checks (floorplan figures, SLVT share, chains, clock gating, lane gates, flat timing and skew, power ratios, SRAM idle, IR drop, scan shift simulation, four-state simulation), each seen to fail on a bad input.
 
 Open:
-- Top of the mended RTL (run T27, SIGNOFF OPEN). Setup misses by 220.8 ps at SS on the nets that cross the 782 um row in one cycle: lane 0's `vec_out_valid` through the OR of the lanes' valids into line 0's egress clock gate, which is clocked about 140 ps ahead of its registers, and the ingress's `pin_dir` into the 96 `vec_data` registers; extraction reads 48 ps worse than the global route's -172.6 ps. Hold misses by 23.9 ps at FF on 66 endpoints, mostly shift paths into the ingress's scan inputs. 236 pins stay over the slew limit at SS, among them the result merge inputs of line 0, and the port register skew is 91.0 ps against 44.5 ps. The ECO stage is not in the top's chain. Placement diverged after its routability step (`GPL-0323`) and went back to its best snapshot, as in T26. T26 (the same RTL with the lane's global-route views) stopped in its repair's incremental route on congestion in the south channel under lane 1, the cell where T27's first route at 10% kept back also overflowed by one track; the horizontal layers now keep back 7%.
+- Top of the mended RTL (run T28, on 18033d4). Setup misses by 211.6 ps at SS on the nets that cross the 782 um row in one cycle: the ingress's `vec_data` registers into lane 3's `vec_in_data`, the update bus into lane 3 (-157.1 ps at global route, 285 ps in one repeater of the row) and the egress's read pointer into `ds_out_data`. `ds_out_valid` misses its output budget by 144.6 ps from the core reset root. Hold misses by 54.3 ps at FF on 316 endpoints, mostly scan inputs of the tracking controller, and by 37.4 ps at SS at `err_valid`; the repair at global route stopped at -19.0 ps with 54 buffers (`RSZ-0064`). 277 pins stay over the slew limit at SS (worst 927.6 ps at lane 2's `upd_valid`), one output is 0.6 fF over its capacitance limit, and the port register skew is 124.9 ps against 44.5 ps. All are worse than T27's on the RTL before 18033d4 (-220.8 ps setup but -23.9 ps hold, 236 slew pins, 91.0 ps), from a placement that again diverged after its routability step (`GPL-0323`) and went back to its best snapshot: setup after scan was -56.0 ps against T27's -6.49 ps. The ECO stage is not in the top's chain. In T28's whole run the rtl check reported 2,504 of 5,368 registers differing from the RTL, with 40 RTL registers and 53 netlist registers unpartnered, while `signoff run signoff/vpe_top.toml --only rtl` on the same files passed 7 of 7 items in 155 s, and equiv and gatesim passed in the whole run; the row `vpe_top:rtl` holds this with a 'tool:' reason, and the cause of the two verdicts is not traced. The levels check of that run found no lane run that had judged the lane's GDS, since the lane's own run was going beside it.
+- Coefficient access and two resets. A register reset that comes less than about four `clk_reg` cycles after a core reset, while a coefficient access is on its way to the core side, clears the mark before the core side reads it, and the access can then act after the identity write with the reset COEF_SELECT. This follows from the design by reasoning; no test covers it, and the interface does not state it.
 - Bench seeds. The bench runs pass with their default seed. A probe of test=backpressure with +seed=1 to 300 found the update slot check failing at a few seeds (2 of 300 on the RTL before 8b08f23, 6 on a tree with two of its changes), where an update read of the same tone and matrix comes before a vector read that the ingress held behind another lane's vector, and the bench then takes the update read for the vector read. On the RTL of 8b08f23, 23 of those 300 seeds fail the direction check's test that the ingress did not turn while the served input offered without a gap. A trace of seeds 19 and 162 shows turns that the interface allows (while neither input has had a `_first` vector, and after tone 511), where the served input's ready, registered at the edge before, lets one more transfer in at the change. So the check misjudges those seeds. A bench change that models both (the turn allowed for one transfer, and each vector's earliest release to the bus from the port transfers) gave 0 failing seeds of 300 in a probe. It still reported the 45 seeds at which the ingress before 8b08f23 turns one vector late. It is not in the bench yet, since coverage, mutants and the planted faults have not been run on it.
 - Top after its first complete pass (T22, the RTL before 8b08f23, kept as history). Setup missed by 247.2 ps at sign-off (118.2 ps at global route) on the nets that cross the row in one cycle (the ingress's broadcast bus into the lanes, the BIST addresses into lane 3, the slot select that drives all 96 `vec_data` registers, the lanes' results into the egress). The net into the lanes' `vec_in_first` is one INVx5 with a slew of 1.5 ns at lane 3's pin, which repair never saw because the lanes' views carry no slew limit on their pins; the flat check, which carries that slew into the lane, reads -474.0 ps. The constraints now set the 320 ps limit on the whole design, so that repair and sign-off's electrical check see those pins. Three runs of the top's global route since T22 have not beaten it: T25 with the slew limit alone (-125.4 ps; the lanes' pins fall from 1,308 to at most 552 ps of slew, but 50 pins stay over the limit, among them the error-buffer SRAMs' clock pins at 561 ps, which repair leaves alone), T23 from synthesis (-573.9 ps after the incremental route; with 60 um clock repeaters the lanes' clock pins came 171 ps later on the routed wires and the balance delayed every register by about 100 ps), T24 on T21's tree (-70.5 ps after repair on the estimate, -173.4 ps and hold -33.8 ps once the incremental route put the repair's 1,668 cells on wires). The incremental route after repair is where the estimate breaks. Hold repair's buffers on registers that also start setup-critical paths (`slot_valid`, `pin_dir`) cost setup. The ECO stage on the routed top was stopped in its scratch route (14,617 markers after the first iteration). The tree gives port register skew of 170.8 ps and 436 clock pins over 60 ps of slew at TT. Next: the error-buffer SRAMs' clock pins buffered in the tree stage, repeaters planned on the row's long nets before placement's repair, and a route of the repair's cells that is judged after the incremental route rather than before it.
 - Top timing. After global route T14 missed setup by 224.5 ps (TNS -35.1 ns) on the broadcast bus from the ingress into lanes 0, 2 and 3 and at lane 2's reset pin (-187.4 ps); repair stopped with `RSZ-0062`; hold was met (+4.4 ps). A probe of T14's global-routed database with placement parasitics put the cause in the clock tree and in single registers that serve the whole 782 um row: the lanes' clock pins spread by 107 ps, the top's registers ended about 40 ps after the lanes' on average, the gated branches' gates were clocked about 250 ps ahead of their registers, and the BIST, update and read-data buses crossed the row in one cycle. The present tree stage answers the first three (setup -101.9 ps after the tree on T14's scan database with the lane pin balance and the gate delay moved ahead of the gates, worst then the BIST write data into error-buffer SRAM B behind 17 hold buffers, which the SRAM clocking now addresses, then lane 3's BIST inputs and the update bus into lane 3). Lane port registers did not answer the fourth (runs T15 and T16, below). The first full run with the new tree stage (T17) and its repeats T18 and T19 diverged in global placement (`GPL-0305`) after the routability step. With the density penalty growing by at most 3% an iteration (70cd6b5), run T20 placed without divergence: -67.5 ps after scan and repair, -149.5 ps after the tree (TNS -6.84 ns, hold -26.8 ps, 7,308 hold buffers), where error-buffer SRAM B is still clocked 90 ps after the memory test register that drives its write data. T20's global route ended without overflow (548,431 um), and after repair on routed parasitics (`RSZ-0062` again) setup was -190.9 ps (TNS -17.5 ns) on the ingress's broadcast bus into lanes 3 and 0, against T14's -224.5 ps, and hold -4.2 ps. The top is therefore not routed in detail and has no GDS or whole sign-off run. Probes of T20's global route put the 190.9 ps in the clock: routed, the top's registers came 77 ps after the lanes' (826.7 against about 750 ps) and the ingress's another 63 ps later, while the egress's result clock gates, whose enable comes from the lanes, were clocked 230 ps ahead of their registers (the tree stage's hoist skips a gate whose branch holds a dummy load of the tree builder). Taking 71 ps of port delay out moved the miss from the lanes' inputs (-118.4 ps) to those gates (-220.9 ps), so both have to be answered together. The routed clock balance (above) answers both on T20's database (-110.7 ps before repair, TNS -5.1 ns against -24.1 ns), but it is off until the crash in the repair after it is understood. T21 (lane views from the routed lane) reached -86.6 ps after the tree.
@@ -103,10 +105,10 @@ Open:
 - Lane port registers. Runs T15 and T16 tried, for each lane, a copy of the last register of every bus that the top sends to all lanes and registers for the lane's returns (commit b99e4a9). Wherever the copies stood, the row's 450 to 550 um of wire either followed them into the lanes' port budget (T15, -175.6 ps after the tree) or came after the ingress's and the tracking controller's selection logic of about 625 ps ahead of them (T16, -179.0 ps after scan). The change was taken out again (e5f6e8b); a rework needs shorter selection logic ahead of the copies, since the vector latency bound leaves no cycle to add.
 - Top shift mode at FF. Run T12 met shift at placement (+85.2 ps) with the tree for `scan_en`. On T14's global route, a probe in shift mode at SS alone (routed estimates, propagated clocks) gives setup +5.6 ps, on the register handshake bound as in func, and hold +6.2 ps; shift at FF and the routed slews of the `scan_en` tree were not measured.
 - Lane sign-off (L9): setup -37.2 ps at SS on 6 endpoints and hold -0.9 ps at FF on one scan input, left for an ECO on the routed lane (L6 had -30.5 ps and 34 slew pins over 320 ps). The ECO stage is still out of the chain. Its incremental route in L4 broke because the stage extracted parasitics in the routing session, which drops the router's patches from the wires (141,178 patch shapes before the extraction, none after). `flow/eco.tcl` now extracts in a session of its own, whose SPEF matched sign-off's for L6, and routes the changed nets in a scratch session from the DEF with every other net held. On L6 the repair (4 slew buffers, 18 threshold-voltage swaps, 3 hold buffers) estimated setup +10.6 ps at SS and no slew pin over the limit, but the route of its 14 changed nets was stopped in its second iteration (986 markers after the first) to give a full lane route the memory, so the stage has not yet been seen to end clean. On L9 the repair (2 slew buffers, 2 cells sized up, 8 threshold-voltage swaps, 3 pin swaps, 3 hold buffers) estimated setup +11.4 ps at SS, and the scratch route of its 18 changed nets went from 667 markers to 2 and then held at 2 shorts on M2. The stage now also routes the held nets that its markers name and starts the scratch route again, for at most three rounds (7b5fb23); on L9 its second round ended with no marker. Its own extraction of the result then read setup -34.5 ps at SS (TNS -0.11 ns) and hold -5.2 ps at FF: the MAC array's operand paths are met, but `control/cfg_key[3]_reg` into `control/cfg_rdata[26]_reg`, -6.5 ps before, lost 28 ps in one NAND2 whose load is unchanged, and a scan shift path in the update engine misses hold. The repair ran with no parasitics on the nets that it changed (`EST-0027`), so its estimate could not see what their new wires cost. The final stage still starts from the routed database (runs/lane_layout.rst, "ECO rounds on L9's routed lane").
-- Lane views from the routed lane. The routed views had given mean register latencies of 275.1, 198.1 and 154.9 ps at SS, TT and FF for L6, against sign-off's 396, 288 and 228 ps, because the extracted parasitics were never read into the timing engine. The views and the final report now read them back from a SPEF; a view written so from L6's final database gives 427.1 ps at SS. T27 used the views from L10's final database (mean register latency 399.7 ps at SS); T26 used those of L10's global route (427.6 ps), and its tree then needed 1,722 hold buffers against T27's 6,968.
+- Lane views from the routed lane. The routed views had given mean register latencies of 275.1, 198.1 and 154.9 ps at SS, TT and FF for L6, against sign-off's 396, 288 and 228 ps, because the extracted parasitics were never read into the timing engine. The views and the final report now read them back from a SPEF; a view written so from L6's final database gives 427.1 ps at SS. T27 and T28 used the views from L10's final database (mean register latency 399.7 ps at SS); T26 used those of L10's global route (427.6 ps), and its tree then needed 1,722 hold buffers against T27's 6,968.
 - Lane size. 93,400 cells (L7; L6: 93,399) against the 27,000 estimate, with `MAC_CELLS` = 4. The five complex 18x18 multipliers and the reciprocal take about 55,000 cells. `vpe_lane:size` is pending (84,598 cells at sign-off against at most 81,000).
 - Lane utilization is 59.1% routed and filled in L9 (59.0% in L6, 58% in L5) against 54%, mostly hold buffers and repair after placement at 52%.
-- IR drop is 4.73% (VDD) and 5.03% (VSS) against 3% on T27's and L10's final databases (T22 with L9: 4.87% and 4.96%; 4.66% on the T2 grid). The top's grid takes 4.3% to 4.5% of it; the drop lies in the M7 straps and the vias from the lanes' M6 pins up to M8 (top_placement.rst).
+- IR drop is 4.89% (VDD) and 4.98% (VSS) against 3% on T28's and L10's final databases (T27: 4.73% and 5.03%; T22 with L9: 4.87% and 4.96%; 4.66% on the T2 grid). The top's grid takes 4.4% to 4.5% of it; the drop lies in the M7 straps and the vias from the lanes' M6 pins up to M8 (top_placement.rst).
 - Top own cells are 30,740 (T10) against the 18,000 estimate; the correction trees left in gates added about 7,000.
 - C = 2 is specified and modelled but not built.
 - Mutant survivors. The `signoff` mutants check on the RTL of c9933e3 with the present bench catches top 29 of 30 and 20 of 20 and lane 29 of 30 and 19 of 20, in runs of `signoff run --only lock,design,bench,coverage,mutants` at each level. Two top survivors of the earlier bench are now caught by checks of specified behaviour, and each fails on the mutant it answers:
@@ -115,7 +117,7 @@ Open:
 - Survivors and the on-demand checks. The survivors below change no port in a way that the bench may judge. Where a tool settles the reason, `tests/mutants/check_mutant.py` holds the check, run on demand and not in CI, and each check is seen to fail on the deliberately bad change kept beside it. All of them were run again on c9933e3, where side and idle first had to allow for the lane's reset register, which starts unknown and releases the lane one edge after its pin.
   - Lane, the negation bit of Booth digit 2 of the reciprocal's deviation stuck at 1. It adds 16 to the Newton sum whenever deviation bit 5 is set, which never carries into the kept bits. `check_mutant.py recip tests/mutants/recip_deviation_bit5.patch` runs the original and the mutated reciprocal over all 32,768 mantissas and finds the same inverse and quotient for each (31 s). The last digit's sign stuck at 1 (`recip_deviation_sign.patch`) changes 20 inverses and fails.
   - Top, lane 0's pass-3 issue flag stuck at 1, and lane, context 2's pass-3 term taken without its grant. Both only load the side pipeline of the scale carry correction in more cycles. `check_mutant.py side` proves by k-induction (depth 10, multipliers and reciprocal cut free) that a copy of that pipeline, loaded at every pass-3 issue and in any other cycles, gives the same correction at every pass-3 result after the first reset edge (347 s). A third stage that loads one cycle early (`side_stage_early.patch`) is not proved.
-  - Top, the load capture left out of lane 2's busy. The lane's busy then drops for one cycle, two cycles after a load's bank read. `check_mutant.py busy` holds two PDR proofs. The first runs `vpe_clkrst` in both clock domains with the synchronizers' asynchronous resets and proves that the core reset root, once low, stays low for at least four core edges, whatever `rst_core_n` does. The second takes that as the only limit on a free reset root and wires the register block, the memory test and the four lanes' coefficient ports with the top's pending flags, registered returns and lane reset pipeline (`vpe_lane_reset` and the lane's pin register), with the register domain's requests free in every cycle, so that a reset of either domain alone is included. It proves that in the cycle where the mutant drops busy the lane still needs its clock (its coefficient request or pending flag, the memory test, or a reset), that a draining memory test sees the update bus taken, and that the memory test is not waiting for the lanes after its identity write, together with three relations between the memory test and the register block. The pending flag alone does not cover that cycle once resets are pipelined: a core reset clears the top's pending flag two edges before the lane's reset reaches it, and the lane's reset then holds the need. On the RTL of 8b08f23 both proofs pass (67 s). A load acknowledged at its bank read (`busy_early_ack.patch`) fails at step 264, a core reset root taken from the pin (`busy_reset_bypass.patch`) fails the reset order at step 9, and a coefficient access that no longer waits for a memory test (`busy_restore_hold.patch`) fails at step 468 on the relation that the memory test is idle while the register block requests the bus. Left unchecked: the property that the memory test is not in its wait for the lanes has not failed on its own, since a counterexample would need the whole march (20,480 cycles); the lane's need is restated in the harness from `vpe_clkrst`, not taken from it; the lanes see every core edge, which rests on the gate request assertion that the bench checks; the lanes' memory test hold is taken one edge earlier than the collar's register gives it, and the busy that the memory test reads is free; a power-up reset shorter than one cycle starts the judging later; scan is tied off. The lane's busy reaches no port of the top, so no check of the bench can tell this mutant.
+  - Top, the load capture left out of lane 2's busy. The lane's busy then drops for one cycle, two cycles after a load's bank read. `check_mutant.py busy` holds two PDR proofs. The first runs `vpe_clkrst` in both clock domains with the synchronizers' asynchronous resets and proves that the core reset root, once low, stays low for at least four core edges, whatever `rst_core_n` does. The second takes that as the only limit on a free reset root and wires the register block, the memory test and the four lanes' coefficient ports with the top's pending flags, registered returns and lane reset pipeline (`vpe_lane_reset` and the lane's pin register), with the register domain's requests free in every cycle, so that a reset of either domain alone is included. It proves that in the cycle where the mutant drops busy the lane still needs its clock (its coefficient request or pending flag, the memory test, or a reset), that a draining memory test sees the update bus taken, and that the memory test is not waiting for the lanes after its identity write, together with three relations between the memory test and the register block. The pending flag alone does not cover that cycle once resets are pipelined: a core reset clears the top's pending flag two edges before the lane's reset reaches it, and the lane's reset then holds the need. On the RTL of 18033d4 both proofs pass, with the register domain's core reset mark also free in every cycle. A load acknowledged at its bank read (`busy_early_ack.patch`) failed at step 264 and a core reset root taken from the pin (`busy_reset_bypass.patch`) failed the reset order at step 9, both on the RTL of 8b08f23; a coefficient access that no longer waits for a memory test (`busy_restore_hold.patch`, rewritten for the register block of 18033d4) fails at step 669 on the relation that the memory test is idle while the register block requests the bus. Left unchecked: the property that the memory test is not in its wait for the lanes has not failed on its own, since a counterexample would need the whole march (20,480 cycles); the lane's need is restated in the harness from `vpe_clkrst`, not taken from it; the lanes see every core edge, which rests on the gate request assertion that the bench checks; the lanes' memory test hold is taken one edge earlier than the collar's register gives it, and the busy that the memory test reads is free; a power-up reset shorter than one cycle starts the judging later; scan is tied off. The lane's busy reaches no port of the top, so no check of the bench can tell this mutant.
   - The idle check that preceded the gate test (`check_mutant.py idle`) compares every flip-flop of the lane with its next value in cycles whose gate request would be low, with the Booth rows and carry-save trees cut free. PDR proves that the banks stay disabled and that the vector path, the control, the collar, busy and the lane's reset register hold, but leaves the MAC array, the reciprocal and the update engine undecided after 40 minutes (2,411 s). The vector path's busy without the rows still in the array (`idle_flight.patch`) fails at step 262.
 - The S4 fault is caught by test=coef only, although the review table also names test=reg_reset for S4.
 - The register block's state default is unreachable but stays uncovered, since a text exclusion would also cover a reachable default in the same module.
