@@ -233,7 +233,7 @@ Register map
      -
      - [0] core in reset. Served on ``clk_reg``.
 
-Writes to read-only registers are ignored, and write-only registers read 0. Bits outside a register's fields read 0 and ignore writes. The core registers and counters return to their reset values on a core reset. PORT_STATUS bit 0 is set within four ``clk_reg`` cycles after ``rst_core_n`` falls, also for a pulse between two ``clk_core`` edges, and cleared within four ``clk_reg`` cycles after the core has left reset and counted 32 ``clk_core`` cycles. PORT_STATUS is the only register that answers while the core is in reset.
+Writes to read-only registers are ignored, and write-only registers read 0. Bits outside a register's fields read 0 and ignore writes. The core registers and counters return to their reset values on a core reset. PORT_STATUS bit 0 is set within four ``clk_reg`` cycles after ``rst_core_n`` falls, also for a pulse between two ``clk_core`` edges, and cleared within four ``clk_reg`` cycles after the core has left reset and counted 64 ``clk_core`` cycles. PORT_STATUS is the only register that answers while the core is in reset.
 
 .. list-table::
    :header-rows: 1

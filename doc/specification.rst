@@ -358,7 +358,7 @@ Clocks, resets and modes
      - 300 ps setup, 10 ps hold
      - ``vpe_regport`` and its synchronizers.
 
-The two clocks are asynchronous. Only three things cross between them: the register request and acknowledge handshake, the two resets, and the core-in-reset status bit. Every crossing goes through a two-flop ``vpe_sync``, and the address and data of a register access are held stable while its request is high. The core-in-reset bit stays set for 32 ``clk_core`` cycles after the core reset root rises, so that the register port sees every core reset, also a pulse between two ``clk_core`` edges. The register port marks an access when that bit rises after the access was first seen with the core out of reset, and the mark has a synchronizer of its own, since it can rise while the request is high. The core side gives a marked coefficient access no effect. The bit reaches the register port within four of its cycles, long before a core reset's identity write ends, so an access that the reset met on its way is marked before the core side can start it.
+The two clocks are asynchronous. Only three things cross between them: the register request and acknowledge handshake, the two resets, and the core-in-reset status bit. Every crossing goes through a two-flop ``vpe_sync``, and the address and data of a register access are held stable while its request is high. The core-in-reset bit stays set for 64 ``clk_core`` cycles after the core reset root rises, so that the register port sees every core reset, also a pulse between two ``clk_core`` edges. The bit reaches the register port within four of its cycles, and the port raises a new request only once it has seen the bit clear. A request that the port raised before it saw the bit set, at most four ``clk_reg`` cycles (40 ns) after the reset, therefore reaches the core side while the bit, set for at least 68 ``clk_core`` cycles (60 ns) there, is still set, and the core side gives such a coefficient access no effect. The register port also marks an access when the bit rises after the access was first seen with the core out of reset, and the mark has a synchronizer of its own, since it can rise while the request is high. The core side gives a marked coefficient access no effect as well. The mark arrives long before a core reset's identity write ends, so an access that the reset met on its way is marked before the core side can start it. A register reset clears the mark, but not the core side's own bit, so the first rule still holds after it.
 
 .. list-table::
    :header-rows: 1

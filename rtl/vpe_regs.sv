@@ -84,7 +84,7 @@ module vpe_regs
   logic held;
   logic answered;
   logic cut;
-  logic [4:0] up_count;
+  logic [5:0] up_count;
 
   // request synchronizer
   vpe_sync u_request_sync (
@@ -103,16 +103,18 @@ module vpe_regs
 
   // core up
   // A reset pulse between two edges holds rst_n low for four edges only, which the register side could
-  // miss. xup therefore stays low for 32 more cycles, so that the register side sees every core reset.
+  // miss. xup therefore stays low for 64 more cycles, so that the register side sees every core reset,
+  // and so that a request that the register side raised before it saw xup fall, within four of its
+  // cycles of the reset, arrives here while xup is still low.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       up_count <= '0;
       xup <= 1'b0;
     end else begin
       if (!xup) begin
-        up_count <= up_count + 5'd1;
+        up_count <= up_count + 6'd1;
       end
-      if (up_count == 5'd31) begin
+      if (up_count == 6'd63) begin
         xup <= 1'b1;
       end
     end
@@ -124,9 +126,12 @@ module vpe_regs
   // acknowledged with no effect once it had been acknowledged before, since the register side may be
   // taking its read data, and when it is a coefficient access, since COEF_SELECT has lost the host's
   // selection. Other accesses are served again. A request that crosses while the reset acts can reach
-  // this side only after it, so the register side also marks every access that a core reset has met
-  // (xcut). It marks one that was on its way here within about four register cycles of the reset, long
-  // before the identity write ends, so a coefficient access checks the mark up to the bus request.
+  // this side only after it. The register side raises a new request only once it has seen xup high, so a
+  // coefficient request that arrives while xup is low was raised before that side saw the reset, and it
+  // is acknowledged with no effect as well; that needs no mark, so a register reset that clears the
+  // register side cannot let it act. The register side also marks every access that a core reset has met
+  // (xcut), within about four register cycles of the reset, long before the identity write ends, so a
+  // coefficient access checks the mark up to the bus request.
   always_ff @(posedge clk) begin
     if (!request) begin
       held <= 1'b0;
@@ -186,7 +191,7 @@ module vpe_regs
         IDLE: begin
           if (request) begin
             xidle <= 1'b0;
-            if (coef_access && !held && !cut) begin
+            if (coef_access && xup && !held && !cut) begin
               state <= COEF_WAIT;
             end else begin
               xack <= 1'b1;
@@ -247,7 +252,7 @@ module vpe_regs
 
   // read data
   always_ff @(posedge clk) begin
-    if (state == IDLE && request && !answered && (!coef_access || held || cut)) begin
+    if (state == IDLE && request && !answered && (!coef_access || !xup || held || cut)) begin
       xrdata <= (xwrite || coef_access) ? 32'd0 : read_value;
     end else if (state == COEF_WAIT && cut) begin
       xrdata <= 32'd0;

@@ -2346,6 +2346,150 @@ module vpe_top_tb;
     check_staging(6, tone_staging, access);
   endtask
 
+  // A coefficient access raised on an idle port just after a clk_reg edge meets a core reset pulse of 620 ps,
+  // which falls 60 ps after the first clk_core edge from pulse_ps on, and then a register reset that falls
+  // reset_ps after the pulse, where the host lets go of reg_req. The register port can send the request before
+  // it has seen the core reset, and the register reset can end the access before the port has marked it.
+  task automatic coef_access_at_two_resets(bit write, logic [15:0] addr, logic [31:0] data, int pulse_ps,
+                                           int reset_ps, int reset_width_ps, output int fall_ps);
+    realtime start;
+    select_tone(99, 1);
+    core_cycles(100);
+    host_direct = 1;
+
+    // A request driven in the time step of a clk_reg edge can reach the design at that edge in this
+    // simulator, so it is driven 100 ps later.
+    @(posedge clk_reg);
+    #100ps;
+    direct_start(write, addr, data);
+    start = $realtime;
+    fork
+      begin
+        #(pulse_ps * 1ps);
+        pulse_core_reset(60, 620);
+        fall_ps = int'(($realtime - start) * 1000.0) - 620;
+        #((reset_ps - 620) * 1ps);
+        rst_reg_n = 1'b0;
+        reg_req = 1'b0;
+      end
+
+      // an acknowledge before the register reset ends the access as usual
+      while (rst_reg_n) begin
+        @(posedge clk_reg or negedge rst_reg_n);
+        if (rst_reg_n && reg_req && reg_ack)
+          reg_req <= 1'b0;
+      end
+    join
+    #(reset_width_ps * 1ps);
+    rst_reg_n = 1'b1;
+    @(posedge clk_reg);
+    host_direct = 0;
+    core_reset_model();
+    wait_initialized();
+  endtask
+
+  // Lane 0's staging holds one matrix and lane 3's another. A commit of tone 99 matrix 1 meets a core reset
+  // pulse about 6 ns after reg_req rose and a register reset about 12.5 ns after it, and tone 0 of matrix 0
+  // and tone 99 of matrix 1 must still precode with identity. A sweep then moves the register reset over the
+  // first three clk_reg cycles after pulses 0.5 to 7 ns after a commit, a COEF_DATA write and a load of that
+  // tone. Each commit is followed by a vector of tone 0, and each write and load by a read of one word of lane
+  // 0's staging, which the core reset has selected. A load is watched on a word where lane 0's matrix differs
+  // from identity.
+  task automatic coef_accesses_at_two_resets();
+    matrix_t zero_staging;
+    matrix_t tone_staging;
+    matrix_t identity_matrix;
+    matrix_t written;
+    matrix_t result;
+    logic [31:0] word;
+    logic [31:0] data;
+    int watched;
+    int word_index;
+    int fall_ps;
+    int reset_ps;
+    int zero_index;
+    int tone_index;
+    string cut;
+    string point;
+    string failed [3];
+    zero_staging = random_matrix(12000, 1);
+    tone_staging = random_matrix(12000, 1);
+    stage(0, 0, zero_staging);
+    stage(99, 1, tone_staging);
+
+    // commit cut by both resets
+    coef_access_at_two_resets(1, ADDR_COEF_COMMAND, 32'd2, 5500, 6500, 22000, fall_ps);
+    zero_index = add_version(0, 0, zero_staging, cycle);
+    tone_index = add_version(1, 99, tone_staging, cycle);
+    push_symbol(0, 0, 1);
+    push_symbol(1, 0, 100);
+    wait_vectors_done();
+    cut = $sformatf("a commit of tone 99 matrix 1 raised on an idle port, cut by a core reset pulse %0d ps and a register reset %0d ps after reg_req rose",
+                    fall_ps, fall_ps + 6500);
+    if (suspect_used(0, 0, zero_index))
+      fail($sformatf("tone 0 matrix 0 precodes with lane 0's staging after %s, expected identity", cut));
+    if (suspect_used(1, 99, tone_index))
+      fail($sformatf("tone 99 matrix 1 precodes with lane 3's staging after %s, expected identity", cut));
+
+    // sweep
+    identity_matrix = identity();
+    watched = 0;
+    while (watched < 15 && zero_staging[32 * watched +: 32] === identity_matrix[32 * watched +: 32])
+      watched++;
+    data = 32'h1357_2468;
+    for (int kind = 0; kind < 3; kind++) begin
+      word_index = (kind == 1) ? 9 : watched;
+      for (int pulse = 0; pulse < 3; pulse++) begin
+        for (int offset = 0; offset < 6; offset++) begin
+          reset_ps = 2000 + 6000 * offset;
+          case (kind)
+            0: coef_access_at_two_resets(1, ADDR_COEF_COMMAND, 32'd2, 500 + 3250 * pulse, reset_ps, 22000, fall_ps);
+            1: coef_access_at_two_resets(1, ADDR_COEF_DATA + 16'd9, data, 500 + 3250 * pulse, reset_ps, 22000,
+                                         fall_ps);
+            default: coef_access_at_two_resets(1, ADDR_COEF_COMMAND, 32'd1, 500 + 3250 * pulse, reset_ps, 22000,
+                                               fall_ps);
+          endcase
+          point = $sformatf(" %0d/%0d", fall_ps, reset_ps);
+          if (kind == 0) begin
+            zero_index = add_version(0, 0, zero_staging, cycle);
+            push_symbol(0, 0, 1);
+            wait_vectors_done();
+            if (suspect_used(0, 0, zero_index))
+              failed[kind] = {failed[kind], point};
+          end else begin
+            read_register(ADDR_COEF_DATA + 16'(word_index), word);
+            if (word !== zero_staging[32 * word_index +: 32]) begin
+              failed[kind] = {failed[kind], point};
+              if (kind == 1)
+                write_register(ADDR_COEF_DATA + 16'd9, zero_staging[32 * 9 +: 32]);
+              else
+                write_staging(zero_staging);
+            end
+          end
+        end
+      end
+    end
+    cut = "raised on an idle port, each cut by a core reset pulse falling P ps after reg_req rose and a register reset R ps after the pulse, at P/R";
+    if (failed[0] != "")
+      fail($sformatf("tone 0 matrix 0 precodes with lane 0's staging after commits of tone 99 matrix 1 %s%s", cut,
+                     failed[0]));
+    if (failed[1] != "")
+      fail($sformatf("lane 0 staging word 9 changed by COEF_DATA writes to tone 99 matrix 1 %s%s", cut, failed[1]));
+    if (failed[2] != "")
+      fail($sformatf("lane 0 staging word %0d changed by loads of tone 99 matrix 1 %s%s", watched, cut, failed[2]));
+
+    // The write may have reached lane 3, and a load may have taken tone 99's identity before its core reset.
+    check_staging(0, zero_staging, "the sweep of coefficient accesses cut by both resets");
+    select_tone(99, 1);
+    read_staging(result);
+    written = tone_staging;
+    written[32 * 9 +: 32] = data;
+    if (result !== tone_staging && result !== written && result !== identity_matrix)
+      fail($sformatf("lane 3 staging %h after the sweep of coefficient accesses cut by both resets, expected %h, the same with word 9 %h, or identity",
+                     result, tone_staging, data));
+    staged[3] = result;
+  endtask
+
   // registers and coefficient access
   task automatic test_coef();
     logic [31:0] data;
@@ -2641,6 +2785,7 @@ module vpe_top_tb;
     if (result !== identity())
       fail($sformatf("tone 5 matrix 1 loaded %h after the core resets, expected identity", result));
     coef_accesses_at_core_reset();
+    coef_accesses_at_two_resets();
   endtask
 
   // reports and update latency
