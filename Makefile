@@ -13,6 +13,7 @@ export ABSTRACT_STAGE
 include flow/rtl_files.mk
 include flow/$(LEVEL).mk
 include flow/$(LEVEL)_layout.mk
+-include flow/$(LEVEL)_eco.mk
 
 export DESIGN := $(LEVEL)
 export OUT := $(BUILD)/$(LEVEL)
@@ -84,21 +85,23 @@ $(OUT)/8_route.odb: $(call stamps,flow/route.tcl $(LAYOUT_COMMON) $(OUT)/7_grt.o
 	$(OPENROAD) -log $(OUT)/logs/8_route.log flow/route.tcl
 
 # ECO on the routed database: repair on extracted parasitics, then route what changed
-# Its parasitics are sign-off's, so its margins only cover the nets that are routed again. The final
-# stage still starts from the routed database until the ECO's route has been seen to end clean.
+# Its parasitics are sign-off's, so its margins only cover the nets that are routed again.
 ECO_DESIGN_REPAIR_FLAGS ?= -slew_margin 10
 ECO_SETUP_REPAIR_FLAGS ?= -setup_margin 10
 ECO_HOLD_MARGIN ?= 3
 ECO_ROUTE_ITERATIONS ?= 20
 ECO_ROUTE_ROUNDS ?= 3
-$(OUT)/8_1_eco.odb: $(call stamps,flow/eco.tcl $(LAYOUT_COMMON) $(SDC) $(OUT)/8_route.odb)
+ECO_ROUTE_ALL ?= 0
+$(OUT)/8_1_eco.odb: $(call stamps,flow/eco.tcl flow/net_names.tcl $(wildcard flow/$(LEVEL)_eco.mk) $(LAYOUT_COMMON) $(SDC) $(OUT)/8_route.odb)
 	CORNERS="$(REPAIR_CORNERS)" ECO_DESIGN_REPAIR_FLAGS="$(ECO_DESIGN_REPAIR_FLAGS)" \
 		ECO_SETUP_REPAIR_FLAGS="$(ECO_SETUP_REPAIR_FLAGS)" ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-		ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) \
+		ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) ECO_ROUTE_ALL=$(ECO_ROUTE_ALL) \
 		$(OPENROAD) -log $(OUT)/logs/8_eco.log flow/eco.tcl
 
 # fill, final database, netlist and DEF
-$(OUT)/9_final.odb $(OUT)/9_final.def $(OUT)/9_final.v &: $(call stamps,flow/final.tcl $(LAYOUT_COMMON) $(SDC) $(OUT)/8_route.odb)
+# FINAL_SOURCE names the stage that the final database starts from, the routed database or its ECO.
+export FINAL_SOURCE ?= 8_route
+$(OUT)/9_final.odb $(OUT)/9_final.def $(OUT)/9_final.v &: $(call stamps,flow/final.tcl flow/net_names.tcl $(LAYOUT_COMMON) $(SDC) $(OUT)/$(FINAL_SOURCE).odb)
 	$(OPENROAD) -log $(OUT)/logs/9_final.log flow/final.tcl
 
 # layout stream

@@ -15,6 +15,7 @@ set file [open $extract_script w]
 puts $file [join [list \
   "source $::env(FLOW_DIR)/platform.tcl" \
   "read_db $out/8_route.odb" \
+  "source $::env(FLOW_DIR)/net_names.tcl" \
   "define_process_corner -ext_model_index 0 X" \
   "extract_parasitics -ext_model_file $platform/rcx_patterns.rules" \
   "write_spef $routed_spef"] \n]
@@ -23,7 +24,7 @@ exec env CORNER=slow openroad -no_init -no_splash -threads $::env(THREADS) -exit
   -log $out/logs/8_eco_extract.log $extract_script >@ stdout 2>@ stderr
 
 read_db $out/8_route.odb
-set block [ord::get_db_block]
+source $::env(FLOW_DIR)/net_names.tcl
 proc read_routed_parasitics {spef} {
   if {[llength $::corners] == 1} {
     read_spef $spef
@@ -250,7 +251,25 @@ proc marker_net {block name} {
   return $net
 }
 
-if {[dict size $rerouted] > 0} {
+# full route
+# With ECO_ROUTE_ALL set, every signal net loses its wires and the whole design is routed again in
+# this session from the guides, which the incremental global route has given the changed nets. On run
+# T29's top, the scratch route of the changed nets against 44,703 held ones still had 8,019 markers
+# after three iterations.
+if {$::env(ECO_ROUTE_ALL)} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
+      destroy_wire $net
+    }
+  }
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+  detailed_route -output_drc $out/reports/8_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  set violations [detailed_route_num_drvs]
+  if {$violations > 0} {
+    utl::error FLW 36 "ECO detailed route of the whole design left $violations violations"
+  }
+  utl::info FLW 37 "ECO detailed route of the whole design clean"
+} elseif {[dict size $rerouted] > 0} {
  for {set round 1} {1} {incr round} {
   write_def $out/8_eco_patch.def
   set route_script $out/8_eco_route.tcl

@@ -2,17 +2,20 @@ source $::env(FLOW_DIR)/platform.tcl
 
 # global route of the balanced design, and repair on its parasitics
 read_db $out/7_1_grt_route.odb
-set ::env(SIGNOFF_MODE) func
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 source $::env(FLOW_DIR)/grt_route.tcl
-
 estimate_parasitics -global_routing
+
+# The port budgets take their reference register from the clock arrival, so the constraints are read
+# once the routed parasitics are known. Read before them on run T28's final database, the register
+# chosen stood 37 ps after the fast corner's mean, and port hold read 35 ps better than at sign-off.
+set ::env(SIGNOFF_MODE) func
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 repair_design {*}$::env(DESIGN_REPAIR_FLAGS)
 repair_timing -setup -repair_tns 100 {*}$::env(SETUP_REPAIR_FLAGS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)

@@ -34,3 +34,12 @@ export ROUTE_ADJUSTMENT := 0.3
 # one track of overflow in each of 37 cells of the channel under lane 1's pins, and at 10% run T27's
 # ended with one track over in one cell there, where nets along the channel peak at 597.
 export HORIZONTAL_ADJUSTMENT := 0.07
+
+# ECO on the routed database
+# Slew, capacitance and hold are repaired on the extracted wires, where run T28 ended with 277 slew
+# pins and hold at -54.3 ps after a global route that showed neither. Setup repair takes only the worst
+# endpoint, so that few nets are routed again.
+FINAL_SOURCE := 8_1_eco
+ECO_DESIGN_REPAIR_FLAGS := -slew_margin 10 -cap_margin 10
+ECO_SETUP_REPAIR_FLAGS := -repair_tns 0
+ECO_HOLD_MARGIN := 5
