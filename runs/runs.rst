@@ -787,3 +787,13 @@ on the flow of e0bdf4b.
      - 0 router markers after 13 iterations (490,522 um)
      - 145,347 um2 (88%) final
      - top_layout.rst
+   * - T29
+     - c6995b6 RTL, flow of 23873f2 and 0b043c2 (lane views from L10's final database)
+     - synthesis to GDS, 8 threads to placement, 10 from scan on; ECO tried and stopped in its whole route
+     - -10.9 scan, -134.3 tree, -128.3 after global route, -232.9 routed and final (flow's extraction)
+     - -0.01 scan, -7.46 tree, -10.29 after global route, -36.07 final
+     - -62.2 tree (7,691 hold buffers), +2.46 after global route (2,149 more), -14.6 routed (SS and FF), +4.15 final (SS)
+     - none at either route of the global route stage (548,682 and 549,084 um)
+     - 0 router markers after 13 iterations (485,928 um); the ECO's whole route held at 93 markers and was stopped
+     - 145,123 um2 (88%) final
+     - top_layout.rst

@@ -3,8 +3,8 @@ vpe_lane,bench_mac_cells,4
 vpe_lane,bench_tone_interval_cycles,1
 vpe_lane,bench_update_interval_cycles,12
 vpe_lane,bench_vector_latency_cycles,16
-vpe_lane,bench_window_end_ns,13412.7
-vpe_lane,bench_window_start_ns,388.3
+vpe_lane,bench_window_end_ns,13362.9
+vpe_lane,bench_window_start_ns,338.3
 vpe_lane,cell_area_um2,13194.5
 vpe_lane,core_area_um2,32030.5
 vpe_lane,die_area_um2,32922.3
@@ -12,7 +12,7 @@ vpe_lane,excepted_endpoints,0
 vpe_lane,exceptions,1
 vpe_lane,hold_slack_ns,-0.000906
 vpe_lane,period_ns,0.889
-vpe_lane,power_mw,20.6566
+vpe_lane,power_mw,20.7497
 vpe_lane,setup_slack_ns,-0.037157
 vpe_lane,synth_cells,93396
 vpe_lane,timed_endpoints,66041
@@ -21,21 +21,21 @@ vpe_top,bench_mac_cells,4
 vpe_top,bench_tone_interval_cycles,1
 vpe_top,bench_update_interval_cycles,12
 vpe_top,bench_vector_latency_cycles,16
-vpe_top,bench_window_end_ns,13412.7
-vpe_top,bench_window_start_ns,388.3
-vpe_top,cell_area_um2,6600.47
+vpe_top,bench_window_end_ns,13362.9
+vpe_top,bench_window_start_ns,338.3
+vpe_top,cell_area_um2,6377.26
 vpe_top,core_area_um2,165465
 vpe_top,die_area_um2,169716
 vpe_top,excepted_endpoints,962
 vpe_top,exceptions,10
-vpe_top,hold_slack_ns,-0.054301
+vpe_top,hold_slack_ns,-0.014621
 vpe_top,max_delays_ns,0.889
 vpe_top,multicycles,2
 vpe_top,period_ns,0.889
-vpe_top,power_mw,18.818
-vpe_top,setup_slack_ns,-0.211559
-vpe_top,synth_cells,30738
-vpe_top,timed_endpoints,42146
+vpe_top,power_mw,100.952
+vpe_top,setup_slack_ns,-0.232929
+vpe_top,synth_cells,30753
+vpe_top,timed_endpoints,42153
 vpe_top,tone_interval_times_mac_cells,4
 vpe_top,update_interval_times_mac_cells,48
-vpe_top,wire_length_um,490523
+vpe_top,wire_length_um,485929

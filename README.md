@@ -2,11 +2,11 @@
 
 Clinker-VPE is a G.fast vectoring engine for one quarter of the band: 4 lines by 512 tones, with downstream precoding and upstream post-compensation sharing one datapath. Each tone-vector is multiplied by a 4x4 complex matrix, and both matrices of every tone are corrected by Sherman-Morrison rank-one updates derived from error reports. The block is built in ASAP7 for 1.125 GHz (889 ps) at SS. The top level `vpe_top` holds the stream ports, the tracking controller with its two 2048x39 error-buffer SRAMs, the register port, the memory BIST controller and the lane clock gates. Four hardened `vpe_lane` instances hold the coefficient banks (four 256x128 SRAMs each), the MAC array, the update engine and the reciprocal.
 
-<img src="runs/vpe_top_t28_final.png" width="700" alt="vpe_top routed and filled (run T28), four lanes east of the error-buffer SRAMs, the south channel along the row">
+<img src="runs/vpe_top_t29_final.png" width="700" alt="vpe_top routed and filled (run T29), four lanes east of the error-buffer SRAMs, the south channel along the row">
 
 <img src="runs/vpe_lane_l9_final.png" width="300" alt="vpe_lane routed and filled (run L9), banks in the north row, ports on the south edge">
 
-The design is not signed off. The RTL was frozen at commit 981a9be, and three changes have followed: a register at the lane's reset pin, with one stage less in the top's reset pipeline (c9933e3, from run T11's report), mends of five faults at the top's ports (8b08f23), and a mend of coefficient accesses that a core reset meets on their way to the core side (18033d4), each mend with a bench test that fails on the RTL before it. The core reset root stays low for at least four edges, so that a pulse between two clock edges cannot let the lanes' state from before the reset through. The register port resets from its synchronizer, so `reg_ack` is low from the first `clk_reg` edge after `rst_reg_n` falls. The core side holds its core-up bit (PORT_STATUS) low for 32 cycles after its reset, so the register port sees every core reset, and it marks an access that a core reset met after the port had seen the core up. A coefficient access that a core reset interrupts, marked or cut while on the core side, is acknowledged without effect, so no matrix or staging register is written with the reset COEF_SELECT, and an access already acknowledged keeps its read data while the register side takes it. The ingress turns after tone 511 also for a vector that starts to wait at that edge. The lane's sources are unchanged by these mends. Run L10 rebuilt the lane from synthesis on a new machine and repeated run L9 to the last digit; its second whole `signoff run`, with the top RTL and bench of 18033d4, reads SIGNOFF OPEN, open on size, rtl and slack only (setup -37.2 ps at SS on 6 endpoints, hold -0.9 ps at FF on one), with the same slack table as its first. Run T28 built the top of 18033d4 from synthesis to GDS with the lane's views from L10's final database, routed with no marker. Its whole `signoff run` reads SIGNOFF FAIL: slack, clocks, electrical and levels are open on their pending rows (setup -211.6 ps at SS on 755 endpoints from the ingress into lane 3, hold -54.3 ps at FF, 277 pins over the 320 ps slew limit at SS, port register skew 124.9 ps), and the rtl check reported 2,504 registers differing from the RTL, while the same check run alone on the same files passed 7 of 7 (`vpe_top:rtl`, pending with a 'tool:' reason). The project's own checks on T28 with L10 pass except flat timing in func (setup -279.7 ps at SS, hold -94.0 ps at FF), clock skew across the hierarchy (286.8 ps), IR drop (4.89% and 4.98%) and lane utilization (59.1%). The figures below are T28's and L10's where they name those runs, from commit 18033d4's RTL and 40a1815's flow. `make signoff` runs both levels' sign-off runs and then every own check, and fails when any of them fails; for T28 the same steps ran one by one, partly side by side, not as one `make signoff`.
+The design is not signed off. The RTL was frozen at commit 981a9be, and four changes have followed: a register at the lane's reset pin, with one stage less in the top's reset pipeline (c9933e3, from run T11's report), mends of five faults at the top's ports (8b08f23), a mend of coefficient accesses that a core reset meets on their way to the core side (18033d4), and a mend of the same accesses when a register reset follows the core reset (c6995b6), each mend with a bench test that fails on the RTL before it. The core reset root stays low for at least four edges, so that a pulse between two clock edges cannot let the lanes' state from before the reset through. The register port resets from its synchronizer, so `reg_ack` is low from the first `clk_reg` edge after `rst_reg_n` falls. The core side holds its core-up bit (PORT_STATUS) low for 64 cycles after its reset, so the register port sees every core reset and every request that the port sent before it saw the reset arrives while the bit is low, and the port marks an access that a core reset met after the port had seen the core up. A coefficient access that a core reset interrupts, marked, arriving while the core-up bit is low, or cut while on the core side, is acknowledged without effect, also when a register reset clears the port's mark, so no matrix or staging register is written with the reset COEF_SELECT, and an access already acknowledged keeps its read data while the register side takes it. The ingress turns after tone 511 also for a vector that starts to wait at that edge. The lane's sources are unchanged by these mends. Run L10 rebuilt the lane from synthesis on a new machine and repeated run L9 to the last digit; its latest whole `signoff run`, with the top RTL and bench of c6995b6, reads SIGNOFF OPEN, open on size, rtl and slack only (setup -37.2 ps at SS on 6 endpoints, hold -0.9 ps at FF on one), with the same slack table as its first. Run T29 built the top of c6995b6 from synthesis to GDS with the lane's views from L10's final database, routed with no marker. Its repair at global route now reads the constraints after the routed parasitics, since the port budgets take their reference register from the clock arrival, and that put T28's port hold misses right. Its whole `signoff run` reads SIGNOFF OPEN: slack, clocks, electrical and levels are open on their pending rows (setup -232.9 ps at SS on 610 endpoints, `scan_out[14]` 77.2 ps over its output budget, hold met at SS and TT and -14.6 ps at FF on 47 endpoints, 195 pins over the 320 ps slew limit at SS and none over a capacitance limit, port register skew 73.8 ps at SS and 45.0 ps at FF, clock slew up to 196.5 ps at TT), and the rtl check passes 7 of 7. The project's own checks on T29 with L10 pass except flat timing in func (setup -239.7 ps at SS, hold -43.6 ps at SS and -52.6 ps at FF), clock skew across the hierarchy (280.5 ps), IR drop (4.90% and 5.06%) and lane utilization (59.1%). The ECO on the routed database was tried on T29 and is not used: its whole route after the repair stopped at 93 markers. The figures below are T29's and L10's where they name those runs, from commit c6995b6's RTL and the flow of 0b043c2. `make signoff` runs both levels' sign-off runs and then every own check, and fails when any of them fails; for T29 the same steps ran one by one, partly side by side, not as one `make signoff`.
 
 ## Targets and results
 
@@ -27,32 +27,32 @@ Each figure names its run (runs/runs.rst) and the commit of that run. The README
 | lane power and IR drop, sign-off | reported | 20.65 mW at TT on the workload, static drop 0.77 mV (0.11%) over the lane's M6 pins | L9 whole sign-off run, sources of 812f37e |
 | lane setup WNS at placement, with scan | -45 ps or better | +25.0 ps in func and bist (TNS 0), +3,250 ps in shift | L6, 56a70b4 |
 | top setup WNS at placement, with scan | -45 ps or better | func and bist -15.2 ps (TNS -20 ps, T11; -16.8 ps in T12; -32.7 ps in T14; -67.5 ps in T20 at 70cd6b5) at `scan_out[14]`, shift +85.2 ps (T12); T10 -33.7 ps at lane 3's reset pin, T8 -182.3 ps on upd_ready | T11 at 8dda574, T12 at b2122aa, T14 at 4053459, T10 at 56a70b4 |
-| top setup after the tree | met at sign-off | T28, the RTL of 18033d4 with the lane's views from L10's final database: -205.0 ps (TNS -21.1 ns), hold -56.9 ps with 7,989 hold buffers, from `ds_out_ready` and lane 0's `vec_out_valid` into line 3's egress clock gate enables; T27, the RTL of 8b08f23: -117.5 ps (TNS -8.88 ns), hold -22.7 ps with 6,968 hold buffers | T28 tree stage, 18033d4 |
-| top setup after global route | met at sign-off | T28: -157.1 ps (TNS -17.42 ns), hold -18.7 ps, with 54 more hold buffers, from the update bus into lane 3; T27: -172.6 ps (TNS -11.73 ns), hold +3.66 ps | T28 global route stage, 18033d4 |
-| top routing | no violation, no overflow | no overflow at either global route of the stage (560,249 and 559,929 um) with 7% of the horizontal tracks kept back, 0 router markers after 13 iterations (490,522 um of wire, 486,779 vias) | T28, 18033d4 |
-| top setup and hold, sign-off | met | setup -211.6 ps at SS in func and bist (755 endpoints, TNS -46.2 ns), -28.9 ps at TT (5 endpoints), FF +62.4 ps; shift met (+5.9 ps at SS); `ds_out_valid` 144.6 ps over its output budget; hold -37.4 ps at SS, -38.9 ps at TT, -54.3 ps at FF (316 endpoints, TNS -3.23 ns) (T27: setup -220.8 ps, hold -23.9 ps) | T28 whole sign-off run, 18033d4 |
-| top slew, sign-off | 320 ps | 277 pins over at SS, 224 at TT, 224 at FF, worst 927.6 ps at `u_lane2/upd_valid`; one output 23.62 fF against 23.04 fF (T27: 236, 131 and 155 pins, worst 569.8 ps) | T28 whole sign-off run, 18033d4 |
+| top setup after the tree | met at sign-off | T29, the RTL of c6995b6 with the lane's views from L10's final database: -134.3 ps (TNS -7.46 ns), hold -62.2 ps with 7,691 hold buffers; T28, the RTL of 18033d4: -205.0 ps (TNS -21.1 ns), hold -56.9 ps with 7,989 | T29 tree stage, c6995b6 |
+| top setup after global route | met at sign-off | T29: -128.3 ps (TNS -10.29 ns), hold +2.46 ps with 2,149 more hold buffers, the constraints read after the routed estimate; T28: -157.1 ps, hold -18.7 ps with 54 | T29 global route stage, 23873f2 |
+| top routing | no violation, no overflow | no overflow at either global route of the stage (548,682 and 549,084 um) with 7% of the horizontal tracks kept back, 0 router markers after 13 iterations (485,928 um of wire, 454,509 vias) | T29, c6995b6 |
+| top setup and hold, sign-off | met | setup -232.9 ps at SS in func and bist (610 endpoints, TNS -35.6 ns), TT +1.6 ps and FF +71.6 ps, shift met (+31.4 ps at SS); `scan_out[14]` 77.2 ps over its output budget at SS; hold met at SS and TT, -14.6 ps at FF (47 endpoints, TNS -0.17 ns) (T28: setup -211.6 ps, hold -37.4, -38.9 and -54.3 ps at SS, TT and FF) | T29 whole sign-off run, c6995b6 |
+| top slew, sign-off | 320 ps | 195 pins over at SS, 128 at TT, 163 at FF, worst 528.3 ps at `_675_/A`; no pin over its capacitance limit (T28: 277, 224 and 224 pins, worst 927.6 ps, one output at 23.62 fF) | T29 whole sign-off run, c6995b6 |
 | top routing overflow | none | no overflow after the first pass of the global route (560,334 um); 40 tracks in 37 cells with 15% of the horizontal tracks kept back | T14 at 4053459 |
 | south channel, busiest cut | 369 wires (specification) | 534 nets along the channel at x = 337 um after scan (T11: 643) | T14, 4053459, `make congestion` |
 | lane utilization | 54% | 59.1% routed and filled | L9 final, own check `check-utilization` |
 | lane outline | 1.2:1 | 165.7 x 198.7 um (1.199) | L9 final, own check |
-| top channels, aspect | 12 um, about 3.5:1 | 12.0 um, 781.8 x 217.1 um (3.60) | T28 final, own checks |
-| flops behind clock gates | 92% | lane 96.0% of 9,190 (L10 final), top own 96.3% of 5,439 on T28's final database (T22: 91.7%, before synthesis gated flops whose reset overrides their enable) | own check `check-clock-gating`, L10 and T28 |
+| top channels, aspect | 12 um, about 3.5:1 | 12.0 um, 781.8 x 217.1 um (3.60) | T29 final, own checks |
+| flops behind clock gates | 92% | lane 96.0% of 9,190 (L10 final), top own 96.3% of 5,440 on T29's final database (T22: 91.7%, before synthesis gated flops whose reset overrides their enable) | own check `check-clock-gating`, L10 and T29 |
 | lane gates at the root | one per lane near the root | 4 gates with their falling-edge enable registers next to `clk_core` | T10 placement |
-| SLVT share | at most 35% of cells | 8.3% (lane, L10 final), 3.9% (top, T28 final) | own check |
-| scan chains | at most 500 flops | lane 20 chains of at most 460 flops; top and lanes 96 chains of 61 to 460 flops (42,040 flops), flushed by the scan shift simulation of T28's and L10's final netlists (`make scan-sim LEVEL=vpe_top`: SCAN PASS, 508 shift cycles) | own check and `make scan-sim`, L10 and T28 |
-| idle and showtime power | 15% and 35% of full load | 3.2% and 7.2% of 216.63 mW (standard cells at TT; the whole workload run 122.73 mW) | own check `make power-ratios` on T28's and L10's final databases, 18033d4 |
-| SRAMs enabled in idle | none | 0 of 18 over 512.2 to 4,072.2 ns of the idle run | own check `make sram-idle`, 18033d4 |
-| IR drop at 1.25x full load | 3% per rail | VDD 4.89%, VSS 4.98% (top grid alone 4.44% and 4.49% against its 2.25% share, lane grids 0.45% and 0.49% against 0.75%); T27 with L10: 4.73% and 5.03% | own check `make ir-drop` on T28's and L10's final databases |
+| SLVT share | at most 35% of cells | 8.3% (lane, L10 final), 6.3% (top, T29 final) | own check |
+| scan chains | at most 500 flops | lane 20 chains of at most 460 flops; top and lanes 96 chains of 61 to 460 flops (42,041 flops), flushed by the scan shift simulation of T29's and L10's final netlists (`make scan-sim LEVEL=vpe_top`: SCAN PASS, 508 shift cycles) | own check and `make scan-sim`, L10 and T29 |
+| idle and showtime power | 15% and 35% of full load | 2.9% and 7.3% of 218.66 mW (standard cells at TT; the whole workload run 123.68 mW) | own check `make power-ratios` on T29's and L10's final databases, c6995b6 |
+| SRAMs enabled in idle | none | 0 of 18 over 462.4 to 4,022.4 ns of the idle run | own check `make sram-idle`, c6995b6 |
+| IR drop at 1.25x full load | 3% per rail | VDD 4.90%, VSS 5.06% (top grid alone 4.46% and 4.55% against its 2.25% share, lane grids 0.47% and 0.51% against 0.75%); T28 with L10: 4.89% and 4.98%; T22 with L9: 4.87% and 4.96% | own check `make ir-drop` on T29's and L10's final databases |
 | mutants | 26 of 30, 14 of 20 | top 29 of 30 and 20 of 20, lane 29 of 30 and 19 of 20; survivors listed under Open | `signoff run --only lock,design,bench,coverage,mutants` at both levels on the RTL of c9933e3 with the present bench (c9933e3: top 28 and 19, lane 29 and 19) |
 | coverage | 90% of lines and branches | top 99.86% and 99.83%, lane 100% and 100% | the same runs on the RTL of c9933e3 with the present bench |
 | four-state simulation | no control output unknown after reset | passes | `make xcheck`, CI |
 
-Flat timing and skew across both levels, T28 with L10 (`make check-flat-timing`, sign-off's parasitics of T28's and L10's runs of 18033d4): in func, setup -279.7 ps at SS and +22.2 ps at FF, hold -63.0 ps at SS and -94.0 ps at FF, and clock skew 286.8 ps at SS and 212.9 ps at FF in `clk_core` against 100 ps; the shift and bist sessions were stopped before they ended, to leave the cores to the sign-off runs, and are not judged (T27 with L10: -227.8 ps and 272.1 ps; T22 with L9: -474.0 ps and 318.8 ps). All fail and are pending.
+Flat timing and skew across both levels, T29 with L10 (`make check-flat-timing`, sign-off's parasitics of T29's and L10's whole runs of c6995b6): in func, setup -239.7 ps at SS and +36.5 ps at FF, hold -43.6 ps at SS and -52.6 ps at FF, and clock skew 280.5 ps at SS and 244.1 ps at FF in `clk_core` against 100 ps. The hold misses are port inputs into the ingress's pin registers (`us_in_first` at SS, `ds_in_data` at FF), whose budgets the flat session takes from a lane register, since its mean clock arrival counts the lanes' registers with the top's. Shift reads setup +31.4 ps at SS and +426.5 ps at FF with the same hold misses; bist reads the same as func (T28 with L10: setup -279.7 ps, hold -63.0 and -94.0 ps, skew 286.8 ps; T22 with L9: -474.0 ps, hold -30.2 ps, skew 318.8 ps). All fail and are pending.
 
 ## Whole sign-off run of the lane
 
-The lane's present whole run (`signoff run signoff/vpe_lane.toml -j 4 --record`, 163 minutes beside T28's top run) judged L10's routed, filled lane with the top RTL and bench of 18033d4: SIGNOFF OPEN, 24 checks pass, and size, rtl and slack are open on their pending rows only. Its slack table equals L10's first run's (runs/vpe_lane_l10_slack.txt); of the recorded figures only the bench window (388.3 to 13,412.7 ns, 10 ns later, since register accesses after the bench's reset now wait for the core-up bit) and the workload power (20.657 against 20.674 mW) moved. The lane's second whole run (`signoff run signoff/vpe_lane.toml -j 8 --record`, sign-off configuration of fa8ddaa, about 75 minutes) judged the same routed, filled lane of run L9 after the stale electrical row had gone: SIGNOFF OPEN, 24 checks pass, and size, rtl and slack are open on their pending rows only. Every figure it recorded equals the first run's to the last digit, so runs/signoff.csv is unchanged; setup and hold by mode and corner are in runs/vpe_lane_l9_slack.txt (made by runs/slack_table.py from the run's report). The table below is the first run's, with the electrical row as the second run found it. The lane's first whole run (`signoff run signoff/vpe_lane.toml -j 10 --record`) ran on the routed, filled lane of run L9, built from the sources of commit 812f37e (the RTL of c9933e3). It took 65 minutes while the top's stages and the lane's ECO ran beside it. Its verdict is SIGNOFF FAIL on a single item: electrical found no pin over a limit, so the pending row `vpe_lane:electrical` had nothing under it, and the row was removed after the run. Size, rtl and slack failed only on items listed in `signoff/pending`. runs/signoff.csv holds this run's figures. The run before it, on L6 (64929a5, the RTL before c9933e3), ended SIGNOFF OPEN with 34 slew pins on the electrical row.
+The lane's present whole run (`signoff run signoff/vpe_lane.toml -j 4 --record`, 205 minutes beside T29's stages and top run) judged L10's routed, filled lane with the top RTL and bench of c6995b6: SIGNOFF OPEN, 24 checks pass, and size, rtl and slack are open on their pending rows only. Its slack table equals L10's first run's (runs/vpe_lane_l10_slack.txt); of the recorded figures the bench window (338.3 to 13,362.9 ns) and the workload power moved. The run before it, with the top RTL and bench of 18033d4, read the same verdict and slack table. The lane's second whole run (`signoff run signoff/vpe_lane.toml -j 8 --record`, sign-off configuration of fa8ddaa, about 75 minutes) judged the same routed, filled lane of run L9 after the stale electrical row had gone: SIGNOFF OPEN, 24 checks pass, and size, rtl and slack are open on their pending rows only. Every figure it recorded equals the first run's to the last digit, so runs/signoff.csv is unchanged; setup and hold by mode and corner are in runs/vpe_lane_l9_slack.txt (made by runs/slack_table.py from the run's report). The table below is the first run's, with the electrical row as the second run found it. The lane's first whole run (`signoff run signoff/vpe_lane.toml -j 10 --record`) ran on the routed, filled lane of run L9, built from the sources of commit 812f37e (the RTL of c9933e3). It took 65 minutes while the top's stages and the lane's ECO ran beside it. Its verdict is SIGNOFF FAIL on a single item: electrical found no pin over a limit, so the pending row `vpe_lane:electrical` had nothing under it, and the row was removed after the run. Size, rtl and slack failed only on items listed in `signoff/pending`. runs/signoff.csv holds this run's figures. The run before it, on L6 (64929a5, the RTL before c9933e3), ended SIGNOFF OPEN with 34 slew pins on the electrical row.
 
 | check | result | figure |
 |---|---|---|
@@ -72,32 +72,31 @@ The lane's own checks on L9's final database: utilization 59.1% (fails, 54% spec
 
 ## Whole sign-off run of the top
 
-The top's present whole run (`signoff run signoff/vpe_top.toml -j 8 --record`, 158 minutes) ran on run T28's routed, filled top, built from synthesis with the RTL of 18033d4 and the flow of 40a1815, with the lane's views and GDS of L10, beside the lane's own whole run. It ended SIGNOFF FAIL: slack, clocks, electrical and levels are open on their pending rows, and rtl failed in the run but passed run alone. runs/signoff.csv holds its figures, and runs/vpe_top_t28_slack.txt its setup and hold by mode and corner.
+The top's present whole run (`signoff run signoff/vpe_top.toml -j 8 --record`, 190 minutes) ran on run T29's routed, filled top, built from synthesis with the RTL of c6995b6 and the flow of 0b043c2, with the lane's views and GDS of L10, beside the lane's own whole run for its first 95 minutes. It ended SIGNOFF OPEN: 26 checks pass, and slack, clocks, electrical and levels are open on their pending rows only. runs/signoff.csv holds its figures, and runs/vpe_top_t29_slack.txt its setup and hold by mode and corner.
 
 | check | result | figure |
 |---|---|---|
-| lock, size, design, structure, equiv, crossings, grid, placement, parasitics, corners, macros, exceptions, constrained, sdc, goals | pass | size counts the top's own cells only (28,938 against at most 54,000); crossings 11 of 11 with the handshake's synchronizers (the core reset mark and the core-up bit among them), both resets and the held data |
-| bench, coverage, gatesim, mutants, faults | pass | 14 bench items, 5 coverage items, 20 gate-level items; mutants 2 of 2 items; faults 5 of 5 planted faults fail their named tests |
-| drc, lvs, routing | pass | the kit's deck on 348 of the die's 1,738 windows, 0 violations (223,291 markers in rules that stock blocks break too are not judged); lvs traces the GDS's metal to the cells' pins (the kit has no deck) and the lanes to their pins; routing 6 of 6 |
-| power, ir | pass | 18.82 mW on the workload at TT (T27: 99.25 mW; the change is not traced); static drop 0.61% (VDD) and 1.08% (VSS) at most 1.8% |
-| slack | open (pending) | setup -211.6 ps at SS in func and bist (755 of 11,894 endpoints, TNS -46.2 ns), from the ingress's `vec_data` registers into lane 3's `vec_in_data`; TT -28.9 ps on 5 endpoints; FF +62.4 ps; shift met (+5.9 ps at SS); hold -37.4 ps at SS, -38.9 ps at TT, -54.3 ps at FF (316 endpoints, TNS -3.23 ns); `ds_out_valid` misses its output budget by 144.6 ps |
-| electrical | open (pending) | 277 pins over the 320 ps slew limit at SS, 224 at TT and 224 at FF (worst `u_lane2/upd_valid`, 927.6 ps); one output at 23.62 fF against 23.04 fF |
-| clocks | open (pending) | the clock port drives the four lane gates' falling-edge enable registers directly, as the architecture places them; port register skew 124.9 ps at SS against 44.5 ps (206 of 482 port registers over); clock slew over 60 ps at 544 of 5,439 pins at TT (worst 189.8 ps) |
-| levels | open (pending) | the lane's own whole run was going beside this one, so no lane run had judged the lane's GDS; the lane's run finished after it, reading SIGNOFF OPEN on size, rtl and slack, and `--only levels` run then reads the lane's report as OPEN |
-| rtl | fail in the run, pass alone; pending (`tool:`) | in the run 2,504 of 5,368 registers and 44 lane BIST inputs differed, with 40 RTL and 53 netlist registers unpartnered; `--only rtl` on the same files passed 7 of 7 in 155 s |
+| lock, size, design, structure, equiv, crossings, grid, placement, parasitics, corners, macros, exceptions, constrained, sdc, goals, routing | pass | size counts the top's own cells only (28,949 against at most 54,000); crossings 11 of 11 with the handshake's synchronizers (the core reset mark and the core-up bit among them), both resets and the held data |
+| rtl | pass | 7 of 7 items in 6,131 s, with 21 of 17,584 points resting on random cycles; in T28's whole run the same check had failed (2,504 registers differing) and passed alone, and run alone beside this run on T29's files it passed in 155 s while the run's own check was still going |
+| bench, coverage, gatesim, mutants, faults | pass | 14 bench items, 5 coverage items, 20 gate-level items; mutants 2 of 2 items; faults 5 of 5 planted faults fail their named tests (3,192 s) |
+| drc, lvs | pass | the kit's deck on 348 of the die's 1,738 windows, 0 violations (219,681 markers in 17 rules that stock blocks break too are not judged); lvs traces the GDS's metal to the cells' pins (the kit has no deck) and the lanes to their pins |
+| power, ir | pass | 100.95 mW on the workload at TT (T28's run read 18.82 mW and T27's 99.25 mW; T28's figure was not traced); static drop 1.49% (VDD) and 1.74% (VSS) at most 1.8% |
+| slack | open (pending) | setup -232.9 ps at SS in func and bist (610 of 11,896 endpoints, TNS -35.6 ns), from lane 0's `vec_out_valid` into line 0's egress clock gate enable; TT +1.6 ps; FF +71.6 ps; shift met (+31.4 ps at SS); `scan_out[14]` misses its output budget by 77.2 ps at SS; hold met at SS (+4.2 ps) and TT (+8.6 ps), -14.6 ps at FF (47 endpoints, TNS -0.17 ns) |
+| electrical | open (pending) | 195 pins over the 320 ps slew limit at SS, 128 at TT and 163 at FF (worst `_675_/A`, 528.3 ps); no pin over its capacitance limit |
+| clocks | open (pending) | the clock port drives the four lane gates' falling-edge enable registers directly, as the architecture places them; port register skew 73.8 ps at SS, 55.5 ps at TT and 45.0 ps at FF against 44.5 ps; clock slew over 60 ps at 493 of 5,440 pins at TT (worst 196.5 ps) |
+| levels | open (pending) | the lane's latest whole run, with the top RTL and bench of c6995b6, reads SIGNOFF OPEN on size, rtl and slack |
 | frozen, antenna, rebuilt, record | not applicable | the record was written |
 
-The project's own checks on T28's and L10's final databases: channels 12.0 um, aspect 3.60, four lane gates within 4.4 um of `clk_core`, SLVT 3.9% of the top's cells, 96.3% of the top's own flops behind clock gates, chains of at most 460 flops, the scan shift simulation of the final netlists passes (96 chains, 42,040 flops), power ratios pass (3.2% and 7.2%), no SRAM is enabled in idle, and the four-state simulation passes. Flat timing of both levels' final netlists with sign-off's parasitics reads, in func, setup -279.7 ps at SS and +22.2 ps at FF, hold -63.0 ps at SS and -94.0 ps at FF, and clock skew across the hierarchy of 286.8 ps at SS and 212.9 ps at FF in `clk_core` against 100 ps; shift and bist were not judged on T28. IR drop at 1.25 times full load fails: VDD 4.89% and VSS 4.98% against 3%. Lane utilization fails as before (59.1%). The misses are in `signoff/pending`. The power ratios and IR drop targets now fail when one of their runs fails, instead of judging the results of an earlier layout that remain on disk, and they are made one at a time, since side by side they share one bench build (runs/top_layout.rst, run T28). These checks ran one by one beside and after the sign-off runs, not as one `make signoff`.
+The project's own checks on T29's and L10's final databases: channels 12.0 um, aspect 3.60, four lane gates within 4.4 um of `clk_core`, SLVT 6.3% of the top's cells, 96.3% of the top's own flops behind clock gates, chains of at most 460 flops, the scan shift simulation of the final netlists passes (96 chains, 42,041 flops), power ratios pass (2.9% and 7.3%), no SRAM is enabled in idle, and the four-state simulation passes. Flat timing fails as described above. IR drop at 1.25 times full load fails: VDD 4.90% and VSS 5.06% against 3%. Lane utilization fails as before (59.1%). The misses are in `signoff/pending`. These checks ran one by one beside and after the sign-off runs, not as one `make signoff`.
 
-The tops before it, run T27 on the RTL of 8b08f23 (setup -220.8 ps, hold -23.9 ps at FF, 236 slew pins, port register skew 91.0 ps, SIGNOFF OPEN), and run T22 on the RTL before 8b08f23, which read setup -247.2 ps at SS, 453 pins over the slew limit (worst 1,535 ps at lane 3's `vec_in_first`), port register skew 170.8 ps, and flat timing of -474.0 ps with 318.8 ps of skew (runs/top_layout.rst, run T22).
+The tops before it: run T28 on the RTL of 18033d4 (setup -211.6 ps, hold -37.4, -38.9 and -54.3 ps at SS, TT and FF, 277 slew pins, port register skew 124.9 ps, SIGNOFF FAIL on its rtl check alone), run T27 on the RTL of 8b08f23 (setup -220.8 ps, hold -23.9 ps at FF, 236 slew pins, port register skew 91.0 ps, SIGNOFF OPEN), and run T22 on the RTL before 8b08f23, which read setup -247.2 ps at SS, hold -21.0, -10.3 and -22.5 ps at SS, TT and FF, 453 pins over the slew limit (worst 1,535 ps at lane 3's `vec_in_first`), port register skew 170.8 ps, and flat timing of -474.0 ps with 318.8 ps of skew (runs/top_layout.rst, runs T22 and T28).
 
 ## Open and closed
 
-Closed: specification, interface and review documents; the whole RTL at full size, frozen at 981a9be, with one change after it for a reason from a run report (c9933e3), and the mends of five port faults (8b08f23) and of coefficient accesses that a core reset meets on their way to the core side (18033d4), each with a bench test that failed before it; the bench (ten runs) with coverage over 90% at both levels; the S4 check, the read-back at the clamps and the lane gate request check, each seen to fail on a planted fault (`signoff` faults); the idle run's check that every lane clock stops and the update slot check, each seen to fail on the mutant it answers, and on their planted faults (`signoff run signoff/vpe_top.toml --only faults` passed all five faults, 2,192 s, on the RTL and bench of 8b08f23 and 63ea5f3, and again in T28's whole run on 18033d4 (2,880 s)); constraints for both levels and all three modes; placed timing within 45 ps at both levels in func, bist and shift (L6, T11, T12 and T14); the lane from synthesis to GDS on the present RTL with its whole sign-off run (L9, repeated by L10 on a new machine with the top's RTL of 8b08f23: no slew pin over the limit, open only on size, rtl and slack); the top of the RTL of 18033d4 from synthesis to GDS with its whole sign-off run (T28: routed with no router marker; SIGNOFF FAIL on rtl, which passed run alone and is pending with a 'tool:' reason; slack, electrical, clocks and levels open), after the tops on the RTL of 8b08f23 (T27) and before it (T22); the top's own clock gating (96.3% on T28's final database); the first full pass at both levels, with the lane's second whole run (SIGNOFF OPEN), flat timing of both levels in func, shift and bist at SS and FF, power ratios and SRAM idle on the final databases, and every miss in `signoff/pending`; the top's global route without overflow (T14, design review R13); the update bus leaving its send register with no logic after it and the lanes' `upd_ready` registered at the top; the result bus and read data merged in lane order; the lane gate enables registered at the root; the project's own checks (floorplan figures, SLVT share, chains, clock gating, lane gates, flat timing and skew, power ratios, SRAM idle, IR drop, scan shift simulation, four-state simulation), each seen to fail on a bad input.
+Closed: specification, interface and review documents; the whole RTL at full size, frozen at 981a9be, with one change after it for a reason from a run report (c9933e3), and the mends of five port faults (8b08f23), of coefficient accesses that a core reset meets on their way to the core side (18033d4) and of the same accesses when a register reset follows the core reset (c6995b6), each with a bench test that failed before it; the bench (ten runs) with coverage over 90% at both levels; the S4 check, the read-back at the clamps and the lane gate request check, each seen to fail on a planted fault (`signoff` faults); the idle run's check that every lane clock stops and the update slot check, each seen to fail on the mutant it answers, and on their planted faults (`signoff run signoff/vpe_top.toml --only faults` passed all five faults, 2,192 s, on the RTL and bench of 8b08f23 and 63ea5f3, again in T28's whole run on 18033d4 (2,880 s) and in T29's on c6995b6 (3,192 s)); constraints for both levels and all three modes; placed timing within 45 ps at both levels in func, bist and shift (L6, T11, T12 and T14); the lane from synthesis to GDS on the present RTL with its whole sign-off run (L9, repeated by L10 on a new machine with the top's RTL of 8b08f23: no slew pin over the limit, open only on size, rtl and slack); the top of the RTL of c6995b6 from synthesis to GDS with its whole sign-off run (T29: routed with no router marker; SIGNOFF OPEN, the rtl check passing 7 of 7; slack, electrical, clocks and levels open), after the tops on the RTL of 18033d4 (T28), 8b08f23 (T27) and before it (T22); the top's own clock gating (96.3% on T29's final database); the first full pass at both levels, with the lane's second whole run (SIGNOFF OPEN), flat timing of both levels in func, shift and bist at SS and FF, power ratios and SRAM idle on the final databases, and every miss in `signoff/pending`; the top's global route without overflow (T14, design review R13); the update bus leaving its send register with no logic after it and the lanes' `upd_ready` registered at the top; the result bus and read data merged in lane order; the lane gate enables registered at the root; the project's own checks (floorplan figures, SLVT share, chains, clock gating, lane gates, flat timing and skew, power ratios, SRAM idle, IR drop, scan shift simulation, four-state simulation), each seen to fail on a bad input.
 
 Open:
-- Top of the mended RTL (run T28, on 18033d4). Setup misses by 211.6 ps at SS on the nets that cross the 782 um row in one cycle: the ingress's `vec_data` registers into lane 3's `vec_in_data`, the update bus into lane 3 (-157.1 ps at global route, 285 ps in one repeater of the row) and the egress's read pointer into `ds_out_data`. `ds_out_valid` misses its output budget by 144.6 ps from the core reset root. Hold misses by 54.3 ps at FF on 316 endpoints, mostly scan inputs of the tracking controller, and by 37.4 ps at SS at `err_valid`; the repair at global route stopped at -19.0 ps with 54 buffers (`RSZ-0064`). 277 pins stay over the slew limit at SS (worst 927.6 ps at lane 2's `upd_valid`), one output is 0.6 fF over its capacitance limit, and the port register skew is 124.9 ps against 44.5 ps. All are worse than T27's on the RTL before 18033d4 (-220.8 ps setup but -23.9 ps hold, 236 slew pins, 91.0 ps), from a placement that again diverged after its routability step (`GPL-0323`) and went back to its best snapshot: setup after scan was -56.0 ps against T27's -6.49 ps. The ECO stage is not in the top's chain. In T28's whole run the rtl check reported 2,504 of 5,368 registers differing from the RTL, with 40 RTL registers and 53 netlist registers unpartnered, while `signoff run signoff/vpe_top.toml --only rtl` on the same files passed 7 of 7 items in 155 s, and equiv and gatesim passed in the whole run; the row `vpe_top:rtl` holds this with a 'tool:' reason, and the cause of the two verdicts is not traced. The levels check of that run found no lane run that had judged the lane's GDS, since the lane's own run was going beside it.
-- Coefficient access and two resets. A register reset that comes less than about four `clk_reg` cycles after a core reset, while a coefficient access is on its way to the core side, clears the mark before the core side reads it, and the access can then act after the identity write with the reset COEF_SELECT. This follows from the design by reasoning; no test covers it, and the interface does not state it.
+- Top of the mended RTL (run T29, on c6995b6). Setup misses by 232.9 ps at SS on 610 endpoints, from lane 0's `vec_out_valid` into the enable of line 0's egress clock gate, on nets that cross the 782 um row in one cycle; global route read -128.3 ps, and the routed wires cost about 100 ps more (T28: -157.1 and -211.6 ps). `scan_out[14]` misses its output budget by 77.2 ps at SS. Hold is met at SS and TT and misses by 14.6 ps at FF on 47 endpoints, from the memory test's result registers into the register block's read data (T28: -37.4, -38.9 and -54.3 ps, mostly port paths, which the repair at global route had judged against a reference register chosen before any parasitics). 195 pins stay over the slew limit at SS (worst 528.3 ps), and the port register skew is 73.8 ps at SS and 45.0 ps at FF against 44.5 ps. The clock slew reaches 196.5 ps at TT at the ingress's `vec_data` registers against 60 ps (T28: 189.8 ps; T22: 155.2 ps), and IR drop reads 4.90% and 5.06% (T22: 4.87% and 4.96%): both stay past the figures listed for T22, and neither was worked on in T29. The ECO on the routed database (`make eco LEVEL=vpe_top`, flow of 0b043c2) put 170 slew buffers on 154 nets and 374 hold buffers on T29's extracted wires, but its whole route held at 93 markers in its ninth iteration and was stopped, so the final stage starts from the routed database; flow/eco.tcl stays in the tree, outside the chain and CI.
 - Bench seeds. The bench runs pass with their default seed. A probe of test=backpressure with +seed=1 to 300 found the update slot check failing at a few seeds (2 of 300 on the RTL before 8b08f23, 6 on a tree with two of its changes), where an update read of the same tone and matrix comes before a vector read that the ingress held behind another lane's vector, and the bench then takes the update read for the vector read. On the RTL of 8b08f23, 23 of those 300 seeds fail the direction check's test that the ingress did not turn while the served input offered without a gap. A trace of seeds 19 and 162 shows turns that the interface allows (while neither input has had a `_first` vector, and after tone 511), where the served input's ready, registered at the edge before, lets one more transfer in at the change. So the check misjudges those seeds. A bench change that models both (the turn allowed for one transfer, and each vector's earliest release to the bus from the port transfers) gave 0 failing seeds of 300 in a probe. It still reported the 45 seeds at which the ingress before 8b08f23 turns one vector late. It is not in the bench yet, since coverage, mutants and the planted faults have not been run on it.
 - Top after its first complete pass (T22, the RTL before 8b08f23, kept as history). Setup missed by 247.2 ps at sign-off (118.2 ps at global route) on the nets that cross the row in one cycle (the ingress's broadcast bus into the lanes, the BIST addresses into lane 3, the slot select that drives all 96 `vec_data` registers, the lanes' results into the egress). The net into the lanes' `vec_in_first` is one INVx5 with a slew of 1.5 ns at lane 3's pin, which repair never saw because the lanes' views carry no slew limit on their pins; the flat check, which carries that slew into the lane, reads -474.0 ps. The constraints now set the 320 ps limit on the whole design, so that repair and sign-off's electrical check see those pins. Three runs of the top's global route since T22 have not beaten it: T25 with the slew limit alone (-125.4 ps; the lanes' pins fall from 1,308 to at most 552 ps of slew, but 50 pins stay over the limit, among them the error-buffer SRAMs' clock pins at 561 ps, which repair leaves alone), T23 from synthesis (-573.9 ps after the incremental route; with 60 um clock repeaters the lanes' clock pins came 171 ps later on the routed wires and the balance delayed every register by about 100 ps), T24 on T21's tree (-70.5 ps after repair on the estimate, -173.4 ps and hold -33.8 ps once the incremental route put the repair's 1,668 cells on wires). The incremental route after repair is where the estimate breaks. Hold repair's buffers on registers that also start setup-critical paths (`slot_valid`, `pin_dir`) cost setup. The ECO stage on the routed top was stopped in its scratch route (14,617 markers after the first iteration). The tree gives port register skew of 170.8 ps and 436 clock pins over 60 ps of slew at TT. Next: the error-buffer SRAMs' clock pins buffered in the tree stage, repeaters planned on the row's long nets before placement's repair, and a route of the repair's cells that is judged after the incremental route rather than before it.
 - Top timing. After global route T14 missed setup by 224.5 ps (TNS -35.1 ns) on the broadcast bus from the ingress into lanes 0, 2 and 3 and at lane 2's reset pin (-187.4 ps); repair stopped with `RSZ-0062`; hold was met (+4.4 ps). A probe of T14's global-routed database with placement parasitics put the cause in the clock tree and in single registers that serve the whole 782 um row: the lanes' clock pins spread by 107 ps, the top's registers ended about 40 ps after the lanes' on average, the gated branches' gates were clocked about 250 ps ahead of their registers, and the BIST, update and read-data buses crossed the row in one cycle. The present tree stage answers the first three (setup -101.9 ps after the tree on T14's scan database with the lane pin balance and the gate delay moved ahead of the gates, worst then the BIST write data into error-buffer SRAM B behind 17 hold buffers, which the SRAM clocking now addresses, then lane 3's BIST inputs and the update bus into lane 3). Lane port registers did not answer the fourth (runs T15 and T16, below). The first full run with the new tree stage (T17) and its repeats T18 and T19 diverged in global placement (`GPL-0305`) after the routability step. With the density penalty growing by at most 3% an iteration (70cd6b5), run T20 placed without divergence: -67.5 ps after scan and repair, -149.5 ps after the tree (TNS -6.84 ns, hold -26.8 ps, 7,308 hold buffers), where error-buffer SRAM B is still clocked 90 ps after the memory test register that drives its write data. T20's global route ended without overflow (548,431 um), and after repair on routed parasitics (`RSZ-0062` again) setup was -190.9 ps (TNS -17.5 ns) on the ingress's broadcast bus into lanes 3 and 0, against T14's -224.5 ps, and hold -4.2 ps. The top is therefore not routed in detail and has no GDS or whole sign-off run. Probes of T20's global route put the 190.9 ps in the clock: routed, the top's registers came 77 ps after the lanes' (826.7 against about 750 ps) and the ingress's another 63 ps later, while the egress's result clock gates, whose enable comes from the lanes, were clocked 230 ps ahead of their registers (the tree stage's hoist skips a gate whose branch holds a dummy load of the tree builder). Taking 71 ps of port delay out moved the miss from the lanes' inputs (-118.4 ps) to those gates (-220.9 ps), so both have to be answered together. The routed clock balance (above) answers both on T20's database (-110.7 ps before repair, TNS -5.1 ns against -24.1 ns), but it is off until the crash in the repair after it is understood. T21 (lane views from the routed lane) reached -86.6 ps after the tree.
@@ -108,7 +107,7 @@ Open:
 - Lane views from the routed lane. The routed views had given mean register latencies of 275.1, 198.1 and 154.9 ps at SS, TT and FF for L6, against sign-off's 396, 288 and 228 ps, because the extracted parasitics were never read into the timing engine. The views and the final report now read them back from a SPEF; a view written so from L6's final database gives 427.1 ps at SS. T27 and T28 used the views from L10's final database (mean register latency 399.7 ps at SS); T26 used those of L10's global route (427.6 ps), and its tree then needed 1,722 hold buffers against T27's 6,968.
 - Lane size. 93,400 cells (L7; L6: 93,399) against the 27,000 estimate, with `MAC_CELLS` = 4. The five complex 18x18 multipliers and the reciprocal take about 55,000 cells. `vpe_lane:size` is pending (84,598 cells at sign-off against at most 81,000).
 - Lane utilization is 59.1% routed and filled in L9 (59.0% in L6, 58% in L5) against 54%, mostly hold buffers and repair after placement at 52%.
-- IR drop is 4.89% (VDD) and 4.98% (VSS) against 3% on T28's and L10's final databases (T27: 4.73% and 5.03%; T22 with L9: 4.87% and 4.96%; 4.66% on the T2 grid). The top's grid takes 4.4% to 4.5% of it; the drop lies in the M7 straps and the vias from the lanes' M6 pins up to M8 (top_placement.rst).
+- IR drop is 4.90% (VDD) and 5.06% (VSS) against 3% on T29's and L10's final databases (T28: 4.89% and 4.98%; T27: 4.73% and 5.03%; T22 with L9: 4.87% and 4.96%; 4.66% on the T2 grid). The top's grid takes 4.46% and 4.55% of it; the drop lies in the M7 straps and the vias from the lanes' M6 pins up to M8 (top_placement.rst). T29's full load (218.66 mW at TT) is 2.03 mW above T28's, and its repair at global route put in 2,149 hold buffers against T28's 54.
 - Top own cells are 30,740 (T10) against the 18,000 estimate; the correction trees left in gates added about 7,000.
 - C = 2 is specified and modelled but not built.
 - Mutant survivors. The `signoff` mutants check on the RTL of c9933e3 with the present bench catches top 29 of 30 and 20 of 20 and lane 29 of 30 and 19 of 20, in runs of `signoff run --only lock,design,bench,coverage,mutants` at each level. Two top survivors of the earlier bench are now caught by checks of specified behaviour, and each fails on the mutant it answers:
@@ -147,7 +146,7 @@ The flow needs Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog, K
     make ci                       # the test command: lane flow to scan, scan shift and four-state runs, benches, mutants, early checks
     make xcheck                   # four-state simulation from reset in Icarus
     make grt LEVEL=vpe_lane       # one level to a stage: synth floorplan pdn place scan cts grt route final gds
-    make eco LEVEL=vpe_lane       # repair on extracted parasitics and route what changed (not in the chain yet)
+    make eco LEVEL=vpe_top        # repair on extracted parasitics and route again (not in the chain; last run on T29 at 0b043c2)
     make channel-cut              # nets across the cuts of the top's south channel (CHANNEL_STAGE picks the database)
     make congestion               # the top's channel by region and x, and the router's congested cells (CONGESTION_STAGE)
     make scan LEVEL=vpe_top       # the top, after the lane's views (ABSTRACT_STAGE picks the lane stage they come from)
