@@ -26,7 +26,7 @@ PYTHON_ODB := openroad -no_init -no_splash -python -exit
 
 include flow/scan_sim.mk
 
-.PHONY: synth floorplan pdn place scan cts grt route eco final gds abstract flow check-floorplan check-floorplan-fault \
+.PHONY: synth floorplan pdn place scan cts grt route eco final gds abstract latency-slew flow check-floorplan check-floorplan-fault \
 	image channel-cut congestion ci-flow ci xcheck signoff signoff-checks clean
 .DELETE_ON_ERROR:
 .SECONDARY:
@@ -44,6 +44,7 @@ SETTINGS := flow/$(LEVEL).mk flow/rtl_files.mk
 ODB_COMMON := flow/platform.tcl $(SETTINGS)
 LAYOUT_COMMON := $(ODB_COMMON) flow/$(LEVEL)_layout.mk
 BLOCK_VIEWS := $(foreach block,$(BLOCKS),$(BUILD)/$(block)/$(block).lef $(BUILD)/$(block)/$(block)_slow.lib)
+BLOCK_LATENCY := $(foreach block,$(BLOCKS),$(BUILD)/$(block)/$(block)_slow.latency_slew)
 VIEWS := $(OUT)/$(LEVEL).lef $(foreach corner,slow typical fast,$(OUT)/$(LEVEL)_$(corner).lib $(OUT)/$(LEVEL)_$(corner).latency)
 
 # synthesis
@@ -73,8 +74,9 @@ $(OUT)/6_cts.odb: $(call stamps,flow/cts.tcl flow/clock_latency.tcl $(LAYOUT_COM
 
 # global route and the level's clock balance on it, then a new global route and repair on its
 # parasitics, in a session of its own
-GRT_HOOKS = $(wildcard flow/$(LEVEL)_grt_adjust.tcl flow/$(LEVEL)_grt.tcl flow/$(LEVEL)_grt_balance.tcl)
-$(OUT)/7_1_grt_route.odb: $(call stamps,flow/grt.tcl flow/grt_route.tcl $(GRT_HOOKS) $(LAYOUT_COMMON) $(SDC) $(OUT)/6_cts.odb)
+GRT_HOOKS = $(wildcard flow/$(LEVEL)_grt_adjust.tcl flow/$(LEVEL)_grt.tcl flow/$(LEVEL)_grt_balance.tcl) $(GRT_SCRIPTS)
+$(OUT)/7_1_grt_route.odb: $(call stamps,flow/grt.tcl flow/grt_route.tcl $(GRT_HOOKS) $(LAYOUT_COMMON) $(SDC) $(OUT)/6_cts.odb) \
+		$(BLOCK_LATENCY)
 	CORNERS="$(REPAIR_CORNERS)" $(OPENROAD) -log $(OUT)/logs/7_1_grt_route.log flow/grt.tcl
 $(OUT)/7_grt.odb: $(call stamps,flow/grt_repair.tcl flow/grt_route.tcl $(wildcard flow/$(LEVEL)_grt_adjust.tcl) \
 		$(LAYOUT_COMMON) $(SDC) $(OUT)/7_1_grt_route.odb)
@@ -129,10 +131,16 @@ $(VIEWS) &: $(call stamps,flow/abstract.tcl flow/clock_latency.tcl $(LAYOUT_COMM
 		CORNER=$$corner $(OPENROAD) -log $(OUT)/logs/abstract_$$corner.log flow/abstract.tcl || exit 1; \
 	done
 
+# clock insertion against the slew at the clock pin, which the level above reads on its routed clock
+$(OUT)/$(LEVEL)_slow.latency_slew: $(call stamps,flow/block_latency.tcl flow/clock_latency.tcl $(LAYOUT_COMMON) $(SDC)) $(VIEWS)
+	CORNER=slow $(OPENROAD) -log $(OUT)/logs/latency_slew.log flow/block_latency.tcl
+
 # views of the blocks a level instantiates
 # The block's own make decides whether its views are out of date.
 $(BUILD)/%.lef $(BUILD)/%_slow.lib: FORCE
 	$(MAKE) abstract LEVEL=$(notdir $(@D))
+$(BUILD)/%_slow.latency_slew: FORCE
+	$(MAKE) latency-slew LEVEL=$(notdir $(@D))
 
 synth: $(OUT)/1_synth.v
 floorplan: $(OUT)/2_floorplan.odb
@@ -146,6 +154,7 @@ eco: $(OUT)/8_1_eco.odb
 final: $(OUT)/9_final.odb
 gds: $(OUT)/9_final.gds
 abstract: $(VIEWS)
+latency-slew: $(OUT)/$(LEVEL)_slow.latency_slew
 flow: gds
 
 # floorplan and scan targets

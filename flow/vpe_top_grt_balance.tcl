@@ -60,6 +60,11 @@ proc routed_estimate {} {
   estimate_parasitics -global_routing
 }
 
+# clock pin slew, first on the tree as built, so that the lanes' clock pins are balanced with the
+# drivers they keep
+source $::env(FLOW_DIR)/clock_slew.tcl
+clock_slew::repair $::env(CLOCK_SLEW_LIMIT) routed_estimate
+
 # lane pins
 set lanes {}
 foreach inst [$block getInsts] {
@@ -96,19 +101,54 @@ foreach lane $lanes {
 }
 
 # the top's registers against the lanes'
-set file [open $::env(BUILD)/$lane_master/${lane_master}_slow.latency]
-set lane_latency [string trim [read $file]]
+# A lane's registers arrive at its clock pin's arrival plus the lane's insertion at the slew there,
+# read from the lane's table of insertion against pin slew at SS. The single figure that the tree stage
+# reads was measured behind the lane SDC's BUFx2 driver, with 124 ps of slew at the pin, and counts
+# about 40 ps more insertion than a pin driven by this level's clock buffers sees; flat timing of run
+# T29 with L10 put the lanes' registers about that much ahead of the top's.
+set file [open $::env(BUILD)/$lane_master/${lane_master}_slow.latency_slew]
+set lane_table {}
+foreach line [split [string trim [read $file]] \n] {
+  lappend lane_table [lrange $line 0 1]
+}
 close $file
+if {[llength $lane_table] < 2} {
+  utl::error FLW 71 "the lane's table of insertion against pin slew has [llength $lane_table] lines"
+}
+proc lane_latency_at {table slew} {
+  lassign [lindex $table 0] low_slew low_latency
+  if {$slew <= $low_slew} {
+    return $low_latency
+  }
+  foreach point [lrange $table 1 end] {
+    lassign $point high_slew high_latency
+    if {$slew <= $high_slew} {
+      return [expr {$low_latency + ($high_latency - $low_latency) * ($slew - $low_slew) / ($high_slew - $low_slew)}]
+    }
+    lassign $point low_slew low_latency
+  }
+  return $low_latency
+}
+proc lanes_register_mean {lanes table} {
+  set total 0.0
+  foreach lane $lanes {
+    set pin [get_pins [$lane getName]/clk_core]
+    set slew [get_property $pin slew_max]
+    set latency [lane_latency_at $table $slew]
+    set total [expr {$total + [pin_latency [$lane getName]/clk_core] + $latency}]
+  }
+  return [expr {$total / [llength $lanes]}]
+}
+foreach lane $lanes {
+  set slew [get_property [get_pins [$lane getName]/clk_core] slew_max]
+  utl::info FLW 72 "[$lane getName] clock pin slew [format %.1f $slew] ps, insertion [format %.1f [lane_latency_at $lane_table $slew]] ps"
+}
 set port_net [[$block findBTerm clk_core] getNet]
 lassign [[$block findBTerm clk_core] getFirstPinLocation] found port_x port_y
 set previous_gap 0.0
 for {set round 0} {$round < 20} {incr round} {
   set own [mean_register_latency clk_core $lane_master]
-  set pins 0.0
-  foreach lane $lanes {
-    set pins [expr {$pins + [pin_latency [$lane getName]/clk_core]}]
-  }
-  set lanes_mean [expr {$pins / [llength $lanes] + $lane_latency}]
+  set lanes_mean [lanes_register_mean $lanes $lane_table]
   set gap [expr {$own - $lanes_mean}]
   utl::info FLW 47 "routed balance $round: registers [format %.1f $own] ps, lanes [format %.1f $lanes_mean] ps"
   if {abs($gap) <= $step / 2.0 || $gap * $previous_gap < 0} {
@@ -401,4 +441,8 @@ for {set pass 1} {$pass <= 5} {incr pass} {
     break
   }
 }
+read_constraints
+
+# clock pin slew again, after the balance and the useful skew have placed their delay buffers
+clock_slew::repair $::env(CLOCK_SLEW_LIMIT) routed_estimate
 read_constraints

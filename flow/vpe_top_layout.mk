@@ -43,3 +43,9 @@ FINAL_SOURCE := 8_1_eco
 ECO_DESIGN_REPAIR_FLAGS := -slew_margin 10 -cap_margin 10
 ECO_SETUP_REPAIR_FLAGS := -repair_tns 0
 ECO_HOLD_MARGIN := 5
+
+# clock pin slew
+# After the routed balance, drivers of clock nets whose loads see more than this slew (ps, at SS on
+# the routed estimate) are swapped for a larger size: sign-off allows 60 ps at TT.
+GRT_SCRIPTS := flow/clock_slew.tcl
+export CLOCK_SLEW_LIMIT := 75
