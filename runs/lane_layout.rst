@@ -723,3 +723,24 @@ the lane with the present scripts. L10's whole sign-off run was repeated with th
 of c6995b6 (``signoff run signoff/vpe_lane.toml -j 4 --record``, 205 minutes beside the top's layout
 stages and T29's sign-off run): SIGNOFF OPEN on size, rtl and slack, 24 checks passing, and a slack
 table equal to the first run's. The bench window (338.3 to 13,362.9 ns) and the workload power moved.
+
+Run L11
+-------
+
+The machine was replaced again, so run L11 built the lane from synthesis at commit 8f5e724, whose lane
+sources are those of L9 and L10 and whose shared scripts read the constraints after the routed
+estimate at global route and after the SPEF in the final stage, and rename nets named like instances
+(23873f2). It ran on 10 threads, beside the continuous integration run. Placement, scan and the tree
+repeated L10 to the last digit (placement -92.78 ps, scan +25.06 ps, tree -3.24 ps with hold +17.90
+ps after 12,467 hold buffers). The global route stage, whose repair now reads the constraints after
+its estimate, put in 1,209 hold buffers and ended at setup -1.21 ps and hold +19.65 ps without overflow
+(L10: -1.21 ps and -0.32 ps). The detailed route ended with no marker after eight iterations (22,049,
+3,634, 2,611, 69, 7, 5, 5, 0) in 74 minutes at a peak of 31.7 GB, with 542,063 um of wire and 908,428
+vias. The final stage's extraction reads setup -20.12 ps (TNS -27.81 ps) and hold +31.90 ps at 59%
+utilization (L10: -37.16 ps and +24.37 ps).
+
+Its views give a mean register insertion of 397.2 ps at SS, 288.3 ps at TT and 228.1 ps at FF, measured
+behind the lane SDC's BUFx2 driver. The new table of insertion against the slew at the clock pin
+(``make latency-slew``, flow/block_latency.tcl, at SS) reads 340.0 ps at 16.7 ps of slew, 342.8 ps at
+21.5 ps, 348.1 ps at 33.4 ps, 361.3 ps at 57.0 ps and 397.2 ps at 124.2 ps; the clock port's own arrival
+stays at 0 behind every driver, so the difference lies in the lane's first clock stages.

@@ -797,3 +797,23 @@ on the flow of e0bdf4b.
      - 0 router markers after 13 iterations (485,928 um); the ECO's whole route held at 93 markers and was stopped
      - 145,123 um2 (88%) final
      - top_layout.rst
+   * - L11
+     - 8f5e724 (lane sources of L9, shared scripts of 23873f2), on a new machine
+     - synthesis to GDS and views, 10 threads
+     - -92.8 placement, +25.1 scan, -3.2 tree, -1.2 global route, -20.1 final (flow's extraction)
+     - -0.028 final
+     - +17.9 tree (12,467 hold buffers), +19.7 global route (1,209 more), +31.9 final
+     - none (705,201 um)
+     - 0 router markers after 8 iterations (542,063 um)
+     - 18,907 (59%) final
+     - lane_layout.rst
+   * - T30
+     - c6995b6 RTL, flow of 757caf1 (lane views from L11's final database), on a new machine
+     - synthesis to GDS, 8 threads to global route, 10 from detailed route on
+     - -5.3 scan, -201.9 tree, -206.6 after the routed balance, -132.0 after global route, -196.4 final (flow's extraction)
+     - -0.01 scan, -6.22 tree, -17.30 after global route, -46.19 final
+     - -69.8 tree (8,969 hold buffers), -6.29 after global route (1,379 more), +5.86 final (SS)
+     - none at either route of the global route stage (556,765 and 557,395 um)
+     - 0 router markers after 10 iterations (490,352 um)
+     - 145,231 um2 (88%) final
+     - top_layout.rst

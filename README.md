@@ -2,11 +2,11 @@
 
 Clinker-VPE is a G.fast vectoring engine for one quarter of the band: 4 lines by 512 tones, with downstream precoding and upstream post-compensation sharing one datapath. Each tone-vector is multiplied by a 4x4 complex matrix, and both matrices of every tone are corrected by Sherman-Morrison rank-one updates derived from error reports. The block is built in ASAP7 for 1.125 GHz (889 ps) at SS. The top level `vpe_top` holds the stream ports, the tracking controller with its two 2048x39 error-buffer SRAMs, the register port, the memory BIST controller and the lane clock gates. Four hardened `vpe_lane` instances hold the coefficient banks (four 256x128 SRAMs each), the MAC array, the update engine and the reciprocal.
 
-<img src="runs/vpe_top_t29_final.png" width="700" alt="vpe_top routed and filled (run T29), four lanes east of the error-buffer SRAMs, the south channel along the row">
+<img src="runs/vpe_top_t30_final.png" width="700" alt="vpe_top routed and filled (run T30), four lanes east of the error-buffer SRAMs, the south channel along the row">
 
-<img src="runs/vpe_lane_l9_final.png" width="300" alt="vpe_lane routed and filled (run L9), banks in the north row, ports on the south edge">
+<img src="runs/vpe_lane_l11_final.png" width="300" alt="vpe_lane routed and filled (run L11), banks in the north row, ports on the south edge">
 
-The design is not signed off. The RTL was frozen at commit 981a9be, and four changes have followed: a register at the lane's reset pin, with one stage less in the top's reset pipeline (c9933e3, from run T11's report), mends of five faults at the top's ports (8b08f23), a mend of coefficient accesses that a core reset meets on their way to the core side (18033d4), and a mend of the same accesses when a register reset follows the core reset (c6995b6), each mend with a bench test that fails on the RTL before it. The core reset root stays low for at least four edges, so that a pulse between two clock edges cannot let the lanes' state from before the reset through. The register port resets from its synchronizer, so `reg_ack` is low from the first `clk_reg` edge after `rst_reg_n` falls. The core side holds its core-up bit (PORT_STATUS) low for 64 cycles after its reset, so the register port sees every core reset and every request that the port sent before it saw the reset arrives while the bit is low, and the port marks an access that a core reset met after the port had seen the core up. A coefficient access that a core reset interrupts, marked, arriving while the core-up bit is low, or cut while on the core side, is acknowledged without effect, also when a register reset clears the port's mark, so no matrix or staging register is written with the reset COEF_SELECT, and an access already acknowledged keeps its read data while the register side takes it. The ingress turns after tone 511 also for a vector that starts to wait at that edge. The lane's sources are unchanged by these mends. Run L10 rebuilt the lane from synthesis on a new machine and repeated run L9 to the last digit; its latest whole `signoff run`, with the top RTL and bench of c6995b6, reads SIGNOFF OPEN, open on size, rtl and slack only (setup -37.2 ps at SS on 6 endpoints, hold -0.9 ps at FF on one), with the same slack table as its first. Run T29 built the top of c6995b6 from synthesis to GDS with the lane's views from L10's final database, routed with no marker. Its repair at global route now reads the constraints after the routed parasitics, since the port budgets take their reference register from the clock arrival, and that put T28's port hold misses right. Its whole `signoff run` reads SIGNOFF OPEN: slack, clocks, electrical and levels are open on their pending rows (setup -232.9 ps at SS on 610 endpoints, `scan_out[14]` 77.2 ps over its output budget, hold met at SS and TT and -14.6 ps at FF on 47 endpoints, 195 pins over the 320 ps slew limit at SS and none over a capacitance limit, port register skew 73.8 ps at SS and 45.0 ps at FF, clock slew up to 196.5 ps at TT), and the rtl check passes 7 of 7. The project's own checks on T29 with L10 pass except flat timing in func (setup -239.7 ps at SS, hold -43.6 ps at SS and -52.6 ps at FF), clock skew across the hierarchy (280.5 ps), IR drop (4.90% and 5.06%) and lane utilization (59.1%). The ECO on the routed database was tried on T29 and is not used: its whole route after the repair stopped at 93 markers. The figures below are T29's and L10's where they name those runs, from commit c6995b6's RTL and the flow of 0b043c2. `make signoff` runs both levels' sign-off runs and then every own check, and fails when any of them fails; for T29 the same steps ran one by one, partly side by side, not as one `make signoff`.
+The design is not signed off. The RTL was frozen at commit 981a9be, and four changes have followed: a register at the lane's reset pin, with one stage less in the top's reset pipeline (c9933e3, from run T11's report), mends of five faults at the top's ports (8b08f23), a mend of coefficient accesses that a core reset meets on their way to the core side (18033d4), and a mend of the same accesses when a register reset follows the core reset (c6995b6), each mend with a bench test that fails on the RTL before it. The core reset root stays low for at least four edges, so that a pulse between two clock edges cannot let the lanes' state from before the reset through. The register port resets from its synchronizer, so `reg_ack` is low from the first `clk_reg` edge after `rst_reg_n` falls. The core side holds its core-up bit (PORT_STATUS) low for 64 cycles after its reset, so the register port sees every core reset and every request that the port sent before it saw the reset arrives while the bit is low, and the port marks an access that a core reset met after the port had seen the core up. A coefficient access that a core reset interrupts, marked, arriving while the core-up bit is low, or cut while on the core side, is acknowledged without effect, also when a register reset clears the port's mark, so no matrix or staging register is written with the reset COEF_SELECT, and an access already acknowledged keeps its read data while the register side takes it. The ingress turns after tone 511 also for a vector that starts to wait at that edge. The lane's sources are unchanged by these mends. Run L10 rebuilt the lane from synthesis on a new machine and repeated run L9 to the last digit; its latest whole `signoff run`, with the top RTL and bench of c6995b6, reads SIGNOFF OPEN, open on size, rtl and slack only (setup -37.2 ps at SS on 6 endpoints, hold -0.9 ps at FF on one), with the same slack table as its first. Run T29 built the top of c6995b6 from synthesis to GDS with the lane's views from L10's final database, routed with no marker. Its repair at global route now reads the constraints after the routed parasitics, since the port budgets take their reference register from the clock arrival, and that put T28's port hold misses right. Its whole `signoff run` reads SIGNOFF OPEN: slack, clocks, electrical and levels are open on their pending rows (setup -232.9 ps at SS on 610 endpoints, `scan_out[14]` 77.2 ps over its output budget, hold met at SS and TT and -14.6 ps at FF on 47 endpoints, 195 pins over the 320 ps slew limit at SS and none over a capacitance limit, port register skew 73.8 ps at SS and 45.0 ps at FF, clock slew up to 196.5 ps at TT), and the rtl check passes 7 of 7. The project's own checks on T29 with L10 pass except flat timing in func (setup -239.7 ps at SS, hold -43.6 ps at SS and -52.6 ps at FF), clock skew across the hierarchy (280.5 ps), IR drop (4.90% and 5.06%) and lane utilization (59.1%). The ECO on the routed database was tried on T29 and is not used: its whole route after the repair stopped at 93 markers. The machine was then replaced. Run L11 rebuilt the lane from synthesis with the present scripts: routed with no marker, its final stage reads setup -20.1 ps and hold +31.9 ps at SS on the flow's extraction (L10: -37.2 ps and +24.4 ps). Run T30 built the top of c6995b6 from synthesis on L11's views with the flow of 757caf1, which repairs clock slew on the routed estimate and balances the lanes with their insertion at the slew measured at their clock pins: routed with no marker, its final stage reads setup -196.4 ps and hold +5.86 ps at SS on the flow's extraction (T29: -232.9 ps and +4.15 ps). The whole sign-off runs of L11 and T30 had not ended at this commit, so the sign-off figures below are still T29's and L10's where they name those runs, from commit c6995b6's RTL and the flow of 0b043c2. `make signoff` runs both levels' sign-off runs and then every own check, and fails when any of them fails; for T29 the same steps ran one by one, partly side by side, not as one `make signoff`.
 
 ## Targets and results
 
@@ -23,13 +23,13 @@ Each figure names its run (runs/runs.rst) and the commit of that run. The README
 | lane standard-cell area | 3,400 to 5,000 um2 (floorplan window) | 10,855 um2 at synthesis | L6, 56a70b4 |
 | lane setup and hold, sign-off | met | setup -37.2 ps at SS in func and bist (6 endpoints, TNS -0.06 ns), +141.6 ps at TT, +204.4 ps at FF, shift met; hold -0.9 ps at FF on one scan input, met at SS and TT (L6: setup -30.5 ps, hold met) | L9 whole sign-off run, sources of 812f37e |
 | lane slew, sign-off | 320 ps | no pin over in any mode or corner, worst 292.6 ps at SS (L6: 34 pins over at SS) | L9 whole sign-off run, sources of 812f37e |
-| lane routing | no violation | 0 router markers in 6 iterations, 542,108 um of wire (L6: 566,391 um) | L9 detailed route, 812f37e |
+| lane routing | no violation | L11: 0 router markers in 8 iterations, 542,063 um of wire; L9: 0 router markers in 6 iterations, 542,108 um of wire (L6: 566,391 um) | L11 detailed route, 8f5e724; L9 detailed route, 812f37e |
 | lane power and IR drop, sign-off | reported | 20.65 mW at TT on the workload, static drop 0.77 mV (0.11%) over the lane's M6 pins | L9 whole sign-off run, sources of 812f37e |
 | lane setup WNS at placement, with scan | -45 ps or better | +25.0 ps in func and bist (TNS 0), +3,250 ps in shift | L6, 56a70b4 |
 | top setup WNS at placement, with scan | -45 ps or better | func and bist -15.2 ps (TNS -20 ps, T11; -16.8 ps in T12; -32.7 ps in T14; -67.5 ps in T20 at 70cd6b5) at `scan_out[14]`, shift +85.2 ps (T12); T10 -33.7 ps at lane 3's reset pin, T8 -182.3 ps on upd_ready | T11 at 8dda574, T12 at b2122aa, T14 at 4053459, T10 at 56a70b4 |
-| top setup after the tree | met at sign-off | T29, the RTL of c6995b6 with the lane's views from L10's final database: -134.3 ps (TNS -7.46 ns), hold -62.2 ps with 7,691 hold buffers; T28, the RTL of 18033d4: -205.0 ps (TNS -21.1 ns), hold -56.9 ps with 7,989 | T29 tree stage, c6995b6 |
-| top setup after global route | met at sign-off | T29: -128.3 ps (TNS -10.29 ns), hold +2.46 ps with 2,149 more hold buffers, the constraints read after the routed estimate; T28: -157.1 ps, hold -18.7 ps with 54 | T29 global route stage, 23873f2 |
-| top routing | no violation, no overflow | no overflow at either global route of the stage (548,682 and 549,084 um) with 7% of the horizontal tracks kept back, 0 router markers after 13 iterations (485,928 um of wire, 454,509 vias) | T29, c6995b6 |
+| top setup after the tree | met at sign-off | T30, the RTL of c6995b6 with the lane's views from L11's final database: -201.9 ps (TNS -6.22 ns), hold -69.8 ps with 8,969 hold buffers; T29, the RTL of c6995b6 with the lane's views from L10's final database: -134.3 ps (TNS -7.46 ns), hold -62.2 ps with 7,691 hold buffers; T28, the RTL of 18033d4: -205.0 ps (TNS -21.1 ns), hold -56.9 ps with 7,989 | T30 tree stage, 757caf1; T29 tree stage, c6995b6 |
+| top setup after global route | met at sign-off | T30: -132.0 ps (TNS -17.30 ns), hold -6.29 ps with 1,379 more hold buffers, after the clock slew repair and the balance at the lanes' pin slew; T29: -128.3 ps (TNS -10.29 ns), hold +2.46 ps with 2,149 more hold buffers, the constraints read after the routed estimate; T28: -157.1 ps, hold -18.7 ps with 54 | T30 global route stage, 757caf1; T29 global route stage, 23873f2 |
+| top routing | no violation, no overflow | T30: no overflow at either global route of the stage (556,765 and 557,395 um), 0 router markers after 10 iterations (490,352 um of wire, 469,858 vias); T29: no overflow at either global route of the stage (548,682 and 549,084 um) with 7% of the horizontal tracks kept back, 0 router markers after 13 iterations (485,928 um of wire, 454,509 vias) | T30, 757caf1; T29, c6995b6 |
 | top setup and hold, sign-off | met | setup -232.9 ps at SS in func and bist (610 endpoints, TNS -35.6 ns), TT +1.6 ps and FF +71.6 ps, shift met (+31.4 ps at SS); `scan_out[14]` 77.2 ps over its output budget at SS; hold met at SS and TT, -14.6 ps at FF (47 endpoints, TNS -0.17 ns) (T28: setup -211.6 ps, hold -37.4, -38.9 and -54.3 ps at SS, TT and FF) | T29 whole sign-off run, c6995b6 |
 | top slew, sign-off | 320 ps | 195 pins over at SS, 128 at TT, 163 at FF, worst 528.3 ps at `_675_/A`; no pin over its capacitance limit (T28: 277, 224 and 224 pins, worst 927.6 ps, one output at 23.62 fF) | T29 whole sign-off run, c6995b6 |
 | top routing overflow | none | no overflow after the first pass of the global route (560,334 um); 40 tracks in 37 cells with 15% of the horizontal tracks kept back | T14 at 4053459 |
