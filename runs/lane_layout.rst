@@ -744,3 +744,12 @@ behind the lane SDC's BUFx2 driver. The new table of insertion against the slew 
 (``make latency-slew``, flow/block_latency.tcl, at SS) reads 340.0 ps at 16.7 ps of slew, 342.8 ps at
 21.5 ps, 348.1 ps at 33.4 ps, 361.3 ps at 57.0 ps and 397.2 ps at 124.2 ps; the clock port's own arrival
 stays at 0 behind every driver, so the difference lies in the lane's first clock stages.
+
+L11's whole sign-off run (``signoff run signoff/vpe_lane.toml -j 4 --record``, started at 17:20 beside
+T30's stages and, from 19:29, T30's whole run) had finished these checks when this record was written:
+lock, design, structure, equiv, placement, crossings, lvs, corners, macros, power and routing pass;
+size, slack (52 of 54 items) and rtl (5 of 6) are open on their pending rows. From the slack check's
+timing tables: setup -20.1 ps at SS in func and bist (2 endpoints, TNS -0.03 ns, into the MAC array's
+operand registers from ``update/select_row[0]_reg``), +85.7 ps at TT and +101.7 ps at FF; hold +31.9,
++23.2 and +2.2 ps at SS, TT and FF, so the one hold miss of L9 and L10 (-0.9 ps at FF) is gone; shift
+setup +2,847.3 ps at SS.

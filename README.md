@@ -6,7 +6,7 @@ Clinker-VPE is a G.fast vectoring engine for one quarter of the band: 4 lines by
 
 <img src="runs/vpe_lane_l11_final.png" width="300" alt="vpe_lane routed and filled (run L11), banks in the north row, ports on the south edge">
 
-The design is not signed off. The RTL was frozen at commit 981a9be, and four changes have followed: a register at the lane's reset pin, with one stage less in the top's reset pipeline (c9933e3, from run T11's report), mends of five faults at the top's ports (8b08f23), a mend of coefficient accesses that a core reset meets on their way to the core side (18033d4), and a mend of the same accesses when a register reset follows the core reset (c6995b6), each mend with a bench test that fails on the RTL before it. The core reset root stays low for at least four edges, so that a pulse between two clock edges cannot let the lanes' state from before the reset through. The register port resets from its synchronizer, so `reg_ack` is low from the first `clk_reg` edge after `rst_reg_n` falls. The core side holds its core-up bit (PORT_STATUS) low for 64 cycles after its reset, so the register port sees every core reset and every request that the port sent before it saw the reset arrives while the bit is low, and the port marks an access that a core reset met after the port had seen the core up. A coefficient access that a core reset interrupts, marked, arriving while the core-up bit is low, or cut while on the core side, is acknowledged without effect, also when a register reset clears the port's mark, so no matrix or staging register is written with the reset COEF_SELECT, and an access already acknowledged keeps its read data while the register side takes it. The ingress turns after tone 511 also for a vector that starts to wait at that edge. The lane's sources are unchanged by these mends. Run L10 rebuilt the lane from synthesis on a new machine and repeated run L9 to the last digit; its latest whole `signoff run`, with the top RTL and bench of c6995b6, reads SIGNOFF OPEN, open on size, rtl and slack only (setup -37.2 ps at SS on 6 endpoints, hold -0.9 ps at FF on one), with the same slack table as its first. Run T29 built the top of c6995b6 from synthesis to GDS with the lane's views from L10's final database, routed with no marker. Its repair at global route now reads the constraints after the routed parasitics, since the port budgets take their reference register from the clock arrival, and that put T28's port hold misses right. Its whole `signoff run` reads SIGNOFF OPEN: slack, clocks, electrical and levels are open on their pending rows (setup -232.9 ps at SS on 610 endpoints, `scan_out[14]` 77.2 ps over its output budget, hold met at SS and TT and -14.6 ps at FF on 47 endpoints, 195 pins over the 320 ps slew limit at SS and none over a capacitance limit, port register skew 73.8 ps at SS and 45.0 ps at FF, clock slew up to 196.5 ps at TT), and the rtl check passes 7 of 7. The project's own checks on T29 with L10 pass except flat timing in func (setup -239.7 ps at SS, hold -43.6 ps at SS and -52.6 ps at FF), clock skew across the hierarchy (280.5 ps), IR drop (4.90% and 5.06%) and lane utilization (59.1%). The ECO on the routed database was tried on T29 and is not used: its whole route after the repair stopped at 93 markers. The machine was then replaced. Run L11 rebuilt the lane from synthesis with the present scripts: routed with no marker, its final stage reads setup -20.1 ps and hold +31.9 ps at SS on the flow's extraction (L10: -37.2 ps and +24.4 ps). Run T30 built the top of c6995b6 from synthesis on L11's views with the flow of 757caf1, which repairs clock slew on the routed estimate and balances the lanes with their insertion at the slew measured at their clock pins: routed with no marker, its final stage reads setup -196.4 ps and hold +5.86 ps at SS on the flow's extraction (T29: -232.9 ps and +4.15 ps). The whole sign-off runs of L11 and T30 had not ended at this commit, so the sign-off figures below are still T29's and L10's where they name those runs, from commit c6995b6's RTL and the flow of 0b043c2. `make signoff` runs both levels' sign-off runs and then every own check, and fails when any of them fails; for T29 the same steps ran one by one, partly side by side, not as one `make signoff`.
+The design is not signed off. The RTL was frozen at commit 981a9be, and four changes have followed: a register at the lane's reset pin, with one stage less in the top's reset pipeline (c9933e3, from run T11's report), mends of five faults at the top's ports (8b08f23), a mend of coefficient accesses that a core reset meets on their way to the core side (18033d4), and a mend of the same accesses when a register reset follows the core reset (c6995b6), each mend with a bench test that fails on the RTL before it. The core reset root stays low for at least four edges, so that a pulse between two clock edges cannot let the lanes' state from before the reset through. The register port resets from its synchronizer, so `reg_ack` is low from the first `clk_reg` edge after `rst_reg_n` falls. The core side holds its core-up bit (PORT_STATUS) low for 64 cycles after its reset, so the register port sees every core reset and every request that the port sent before it saw the reset arrives while the bit is low, and the port marks an access that a core reset met after the port had seen the core up. A coefficient access that a core reset interrupts, marked, arriving while the core-up bit is low, or cut while on the core side, is acknowledged without effect, also when a register reset clears the port's mark, so no matrix or staging register is written with the reset COEF_SELECT, and an access already acknowledged keeps its read data while the register side takes it. The ingress turns after tone 511 also for a vector that starts to wait at that edge. The lane's sources are unchanged by these mends. Run L10 rebuilt the lane from synthesis on a new machine and repeated run L9 to the last digit; its latest whole `signoff run`, with the top RTL and bench of c6995b6, reads SIGNOFF OPEN, open on size, rtl and slack only (setup -37.2 ps at SS on 6 endpoints, hold -0.9 ps at FF on one), with the same slack table as its first. Run T29 built the top of c6995b6 from synthesis to GDS with the lane's views from L10's final database, routed with no marker. Its repair at global route now reads the constraints after the routed parasitics, since the port budgets take their reference register from the clock arrival, and that put T28's port hold misses right. Its whole `signoff run` reads SIGNOFF OPEN: slack, clocks, electrical and levels are open on their pending rows (setup -232.9 ps at SS on 610 endpoints, `scan_out[14]` 77.2 ps over its output budget, hold met at SS and TT and -14.6 ps at FF on 47 endpoints, 195 pins over the 320 ps slew limit at SS and none over a capacitance limit, port register skew 73.8 ps at SS and 45.0 ps at FF, clock slew up to 196.5 ps at TT), and the rtl check passes 7 of 7. The project's own checks on T29 with L10 pass except flat timing in func (setup -239.7 ps at SS, hold -43.6 ps at SS and -52.6 ps at FF), clock skew across the hierarchy (280.5 ps), IR drop (4.90% and 5.06%) and lane utilization (59.1%). The ECO on the routed database was tried on T29 and is not used: its whole route after the repair stopped at 93 markers. The machine was then replaced. Run L11 rebuilt the lane from synthesis with the present scripts: routed with no marker, its final stage reads setup -20.1 ps and hold +31.9 ps at SS on the flow's extraction (L10: -37.2 ps and +24.4 ps). Run T30 built the top of c6995b6 from synthesis on L11's views with the flow of 757caf1, which repairs clock slew on the routed estimate and balances the lanes with their insertion at the slew measured at their clock pins: routed with no marker, its final stage reads setup -196.4 ps and hold +5.86 ps at SS on the flow's extraction (T29: -232.9 ps and +4.15 ps). Their whole sign-off runs had judged slack, clocks and electrical when this README was last changed: L11 meets hold at every corner and misses setup by 20.1 ps at SS on 2 endpoints; T30 misses setup by 196.4 ps at SS and 28.5 ps at TT and hold by 22.2 ps at TT and 52.6 ps at FF (T29: hold met at SS and TT, -14.6 ps at FF), has 141 pins over the slew limit at SS and four outputs over their capacitance limit, and its worst clock pin slew reads 175.8 ps at TT at lane 1's clock pin. Flat timing of T30 with L11 meets hold at SS (+14.0 ps, where T29 with L10 read -43.6 ps) and misses it by 60.1 ps at FF. So T30 is past the figures listed for T22 in hold at TT and FF, flat hold at FF, capacitance and the worst clock slew, and IR drop was not measured on it; runs/top_layout.rst traces the hold misses to useful skew behind line 3's egress gate and to a repair estimate at FF that was at least 46 ps short, and the clock slew to lane pin nets that the second slew pass judged without their wires. Figures below that name T30 or L11 come from the sources of 757caf1; those that name T29 and L10 from commit c6995b6's RTL and the flow of 0b043c2. `make signoff` runs both levels' sign-off runs and then every own check, and fails when any of them fails; for T29 the same steps ran one by one, partly side by side, not as one `make signoff`.
 
 ## Targets and results
 
@@ -21,7 +21,7 @@ Each figure names its run (runs/runs.rst) and the commit of that run. The README
 | lane cells | 27,000 (estimate), 81,000 for the `size` check | 93,400 at C = 4 (L6's sign-off counted 84,598 without buffers and ties) | L7 synthesis, 84e0be3; `signoff` size on L6 |
 | top own cells | 18,000 (estimate) | 30,740 (correction trees in gates), whole engine 404,336 | T10 synthesis, 56a70b4 |
 | lane standard-cell area | 3,400 to 5,000 um2 (floorplan window) | 10,855 um2 at synthesis | L6, 56a70b4 |
-| lane setup and hold, sign-off | met | setup -37.2 ps at SS in func and bist (6 endpoints, TNS -0.06 ns), +141.6 ps at TT, +204.4 ps at FF, shift met; hold -0.9 ps at FF on one scan input, met at SS and TT (L6: setup -30.5 ps, hold met) | L9 whole sign-off run, sources of 812f37e |
+| lane setup and hold, sign-off | met | L11: setup -20.1 ps at SS in func and bist (2 endpoints, TNS -0.03 ns), +85.7 ps at TT, +101.7 ps at FF, shift met; hold met at every corner (+31.9, +23.2 and +2.2 ps at SS, TT and FF); L9 and L10: setup -37.2 ps at SS (6 endpoints), hold -0.9 ps at FF on one scan input | L11 whole sign-off run's slack check, 757caf1; L9 whole sign-off run, sources of 812f37e |
 | lane slew, sign-off | 320 ps | no pin over in any mode or corner, worst 292.6 ps at SS (L6: 34 pins over at SS) | L9 whole sign-off run, sources of 812f37e |
 | lane routing | no violation | L11: 0 router markers in 8 iterations, 542,063 um of wire; L9: 0 router markers in 6 iterations, 542,108 um of wire (L6: 566,391 um) | L11 detailed route, 8f5e724; L9 detailed route, 812f37e |
 | lane power and IR drop, sign-off | reported | 20.65 mW at TT on the workload, static drop 0.77 mV (0.11%) over the lane's M6 pins | L9 whole sign-off run, sources of 812f37e |
@@ -30,8 +30,8 @@ Each figure names its run (runs/runs.rst) and the commit of that run. The README
 | top setup after the tree | met at sign-off | T30, the RTL of c6995b6 with the lane's views from L11's final database: -201.9 ps (TNS -6.22 ns), hold -69.8 ps with 8,969 hold buffers; T29, the RTL of c6995b6 with the lane's views from L10's final database: -134.3 ps (TNS -7.46 ns), hold -62.2 ps with 7,691 hold buffers; T28, the RTL of 18033d4: -205.0 ps (TNS -21.1 ns), hold -56.9 ps with 7,989 | T30 tree stage, 757caf1; T29 tree stage, c6995b6 |
 | top setup after global route | met at sign-off | T30: -132.0 ps (TNS -17.30 ns), hold -6.29 ps with 1,379 more hold buffers, after the clock slew repair and the balance at the lanes' pin slew; T29: -128.3 ps (TNS -10.29 ns), hold +2.46 ps with 2,149 more hold buffers, the constraints read after the routed estimate; T28: -157.1 ps, hold -18.7 ps with 54 | T30 global route stage, 757caf1; T29 global route stage, 23873f2 |
 | top routing | no violation, no overflow | T30: no overflow at either global route of the stage (556,765 and 557,395 um), 0 router markers after 10 iterations (490,352 um of wire, 469,858 vias); T29: no overflow at either global route of the stage (548,682 and 549,084 um) with 7% of the horizontal tracks kept back, 0 router markers after 13 iterations (485,928 um of wire, 454,509 vias) | T30, 757caf1; T29, c6995b6 |
-| top setup and hold, sign-off | met | setup -232.9 ps at SS in func and bist (610 endpoints, TNS -35.6 ns), TT +1.6 ps and FF +71.6 ps, shift met (+31.4 ps at SS); `scan_out[14]` 77.2 ps over its output budget at SS; hold met at SS and TT, -14.6 ps at FF (47 endpoints, TNS -0.17 ns) (T28: setup -211.6 ps, hold -37.4, -38.9 and -54.3 ps at SS, TT and FF) | T29 whole sign-off run, c6995b6 |
-| top slew, sign-off | 320 ps | 195 pins over at SS, 128 at TT, 163 at FF, worst 528.3 ps at `_675_/A`; no pin over its capacitance limit (T28: 277, 224 and 224 pins, worst 927.6 ps, one output at 23.62 fF) | T29 whole sign-off run, c6995b6 |
+| top setup and hold, sign-off | met | T30: setup -196.4 ps at SS in func and bist (755 endpoints, TNS -46.2 ns, read from the run's timing tables), -28.5 ps at TT (26 endpoints), FF +57.2 ps, shift met (+42.4 ps at SS); `us_in_ready` 153.9 ps over its output budget at SS; hold +5.9 ps at SS, -22.2 ps at TT (55 endpoints), -52.6 ps at FF (321 endpoints, TNS -5.11 ns); T29: setup -232.9 ps at SS (610 endpoints), TT +1.6 ps, hold met at SS and TT, -14.6 ps at FF (47 endpoints); T28: setup -211.6 ps, hold -37.4, -38.9 and -54.3 ps | T30 whole sign-off run's slack check, 757caf1; T29 whole sign-off run, c6995b6 |
+| top slew, sign-off | 320 ps | T30: 141 pins over at SS, 64 at TT, 70 at FF, worst 612.1 ps at `wire11323/A`; four outputs in line 1's egress slice over their 23.04 fF capacitance limit, worst 25.90 fF; T29: 195, 128 and 163 pins, worst 528.3 ps, none over its capacitance limit; T28: 277, 224 and 224 pins, one output at 23.62 fF | T30 whole sign-off run's electrical check reports, 757caf1; T29 whole sign-off run, c6995b6 |
 | top routing overflow | none | no overflow after the first pass of the global route (560,334 um); 40 tracks in 37 cells with 15% of the horizontal tracks kept back | T14 at 4053459 |
 | south channel, busiest cut | 369 wires (specification) | 534 nets along the channel at x = 337 um after scan (T11: 643) | T14, 4053459, `make congestion` |
 | lane utilization | 54% | 59.1% routed and filled | L9 final, own check `check-utilization` |
@@ -48,11 +48,11 @@ Each figure names its run (runs/runs.rst) and the commit of that run. The README
 | coverage | 90% of lines and branches | top 99.86% and 99.83%, lane 100% and 100% | the same runs on the RTL of c9933e3 with the present bench |
 | four-state simulation | no control output unknown after reset | passes | `make xcheck`, CI |
 
-Flat timing and skew across both levels, T29 with L10 (`make check-flat-timing`, sign-off's parasitics of T29's and L10's whole runs of c6995b6): in func, setup -239.7 ps at SS and +36.5 ps at FF, hold -43.6 ps at SS and -52.6 ps at FF, and clock skew 280.5 ps at SS and 244.1 ps at FF in `clk_core` against 100 ps. The hold misses are port inputs into the ingress's pin registers (`us_in_first` at SS, `ds_in_data` at FF), whose budgets the flat session takes from a lane register, since its mean clock arrival counts the lanes' registers with the top's. Shift reads setup +31.4 ps at SS and +426.5 ps at FF with the same hold misses; bist reads the same as func (T28 with L10: setup -279.7 ps, hold -63.0 and -94.0 ps, skew 286.8 ps; T22 with L9: -474.0 ps, hold -30.2 ps, skew 318.8 ps). All fail and are pending.
+Flat timing and skew across both levels, T30 with L11 (`make check-flat-timing CHECK_THREADS=2`, sign-off's parasitics of T30's and L11's whole runs, read while both were going): in func, setup -227.7 ps at SS and +57.2 ps at FF, hold +14.0 ps at SS and -60.1 ps at FF (TNS -6.91 ns), and clock skew 252.7 ps at SS and 201.2 ps at FF in `clk_core` against 100 ps; shift reads setup +42.4 ps at SS and +441.8 ps at FF with the same hold. The hold misses at FF are the paths that sign-off reads: lane 2's `vec_out_data` into line 3's egress result registers and scan inputs into the tracking controller. The port inputs into the ingress's pin registers, which missed in T29's flat timing, meet: the routed balance now reckons each lane's insertion at the slew at its clock pin, and the lanes' registers and the top's meet in the flat session too. Lane 1's registers arrive 79 ps after lane 3's at SS, behind the slowest lane pin. Earlier: T29 with L10 (`make check-flat-timing`, sign-off's parasitics of T29's and L10's whole runs of c6995b6): in func, setup -239.7 ps at SS and +36.5 ps at FF, hold -43.6 ps at SS and -52.6 ps at FF, and clock skew 280.5 ps at SS and 244.1 ps at FF in `clk_core` against 100 ps. The hold misses are port inputs into the ingress's pin registers (`us_in_first` at SS, `ds_in_data` at FF), whose budgets the flat session takes from a lane register, since its mean clock arrival counts the lanes' registers with the top's. Shift reads setup +31.4 ps at SS and +426.5 ps at FF with the same hold misses; bist reads the same as func (T28 with L10: setup -279.7 ps, hold -63.0 and -94.0 ps, skew 286.8 ps; T22 with L9: -474.0 ps, hold -30.2 ps, skew 318.8 ps). All fail and are pending.
 
 ## Whole sign-off run of the lane
 
-The lane's present whole run (`signoff run signoff/vpe_lane.toml -j 4 --record`, 205 minutes beside T29's stages and top run) judged L10's routed, filled lane with the top RTL and bench of c6995b6: SIGNOFF OPEN, 24 checks pass, and size, rtl and slack are open on their pending rows only. Its slack table equals L10's first run's (runs/vpe_lane_l10_slack.txt); of the recorded figures the bench window (338.3 to 13,362.9 ns) and the workload power moved. The run before it, with the top RTL and bench of 18033d4, read the same verdict and slack table. The lane's second whole run (`signoff run signoff/vpe_lane.toml -j 8 --record`, sign-off configuration of fa8ddaa, about 75 minutes) judged the same routed, filled lane of run L9 after the stale electrical row had gone: SIGNOFF OPEN, 24 checks pass, and size, rtl and slack are open on their pending rows only. Every figure it recorded equals the first run's to the last digit, so runs/signoff.csv is unchanged; setup and hold by mode and corner are in runs/vpe_lane_l9_slack.txt (made by runs/slack_table.py from the run's report). The table below is the first run's, with the electrical row as the second run found it. The lane's first whole run (`signoff run signoff/vpe_lane.toml -j 10 --record`) ran on the routed, filled lane of run L9, built from the sources of commit 812f37e (the RTL of c9933e3). It took 65 minutes while the top's stages and the lane's ECO ran beside it. Its verdict is SIGNOFF FAIL on a single item: electrical found no pin over a limit, so the pending row `vpe_lane:electrical` had nothing under it, and the row was removed after the run. Size, rtl and slack failed only on items listed in `signoff/pending`. runs/signoff.csv holds this run's figures. The run before it, on L6 (64929a5, the RTL before c9933e3), ended SIGNOFF OPEN with 34 slew pins on the electrical row.
+L11's whole run (`signoff run signoff/vpe_lane.toml -j 4 --record`, started beside T30's stages) had finished lock, design, structure, equiv, placement, crossings, lvs, corners and macros (pass) and size, slack (52 of 54 items) and rtl (5 of 6) (open, on their pending rows) when this README was last changed; its verdict is not in this README. The lane's previous whole run (`signoff run signoff/vpe_lane.toml -j 4 --record`, 205 minutes beside T29's stages and top run) judged L10's routed, filled lane with the top RTL and bench of c6995b6: SIGNOFF OPEN, 24 checks pass, and size, rtl and slack are open on their pending rows only. Its slack table equals L10's first run's (runs/vpe_lane_l10_slack.txt); of the recorded figures the bench window (338.3 to 13,362.9 ns) and the workload power moved. The run before it, with the top RTL and bench of 18033d4, read the same verdict and slack table. The lane's second whole run (`signoff run signoff/vpe_lane.toml -j 8 --record`, sign-off configuration of fa8ddaa, about 75 minutes) judged the same routed, filled lane of run L9 after the stale electrical row had gone: SIGNOFF OPEN, 24 checks pass, and size, rtl and slack are open on their pending rows only. Every figure it recorded equals the first run's to the last digit, so runs/signoff.csv is unchanged; setup and hold by mode and corner are in runs/vpe_lane_l9_slack.txt (made by runs/slack_table.py from the run's report). The table below is the first run's, with the electrical row as the second run found it. The lane's first whole run (`signoff run signoff/vpe_lane.toml -j 10 --record`) ran on the routed, filled lane of run L9, built from the sources of commit 812f37e (the RTL of c9933e3). It took 65 minutes while the top's stages and the lane's ECO ran beside it. Its verdict is SIGNOFF FAIL on a single item: electrical found no pin over a limit, so the pending row `vpe_lane:electrical` had nothing under it, and the row was removed after the run. Size, rtl and slack failed only on items listed in `signoff/pending`. runs/signoff.csv holds this run's figures. The run before it, on L6 (64929a5, the RTL before c9933e3), ended SIGNOFF OPEN with 34 slew pins on the electrical row.
 
 | check | result | figure |
 |---|---|---|
@@ -72,7 +72,7 @@ The lane's own checks on L9's final database: utilization 59.1% (fails, 54% spec
 
 ## Whole sign-off run of the top
 
-The top's present whole run (`signoff run signoff/vpe_top.toml -j 8 --record`, 190 minutes) ran on run T29's routed, filled top, built from synthesis with the RTL of c6995b6 and the flow of 0b043c2, with the lane's views and GDS of L10, beside the lane's own whole run for its first 95 minutes. It ended SIGNOFF OPEN: 26 checks pass, and slack, clocks, electrical and levels are open on their pending rows only. runs/signoff.csv holds its figures, and runs/vpe_top_t29_slack.txt its setup and hold by mode and corner.
+T30's whole run (`signoff run signoff/vpe_top.toml -j 10 --record`, started beside L11's) had finished lock, size, equiv, structure, design, crossings (11 of 11), parasitics, corners, lvs, placement, grid, bench (14 of 14), exceptions, constrained and sdc (pass) and slack, electrical and clocks (open) when this README was last changed; its verdict is not in this README. The top's previous whole run (`signoff run signoff/vpe_top.toml -j 8 --record`, 190 minutes) ran on run T29's routed, filled top, built from synthesis with the RTL of c6995b6 and the flow of 0b043c2, with the lane's views and GDS of L10, beside the lane's own whole run for its first 95 minutes. It ended SIGNOFF OPEN: 26 checks pass, and slack, clocks, electrical and levels are open on their pending rows only. runs/signoff.csv holds its figures, and runs/vpe_top_t29_slack.txt its setup and hold by mode and corner.
 
 | check | result | figure |
 |---|---|---|
@@ -96,7 +96,7 @@ The tops before it: run T28 on the RTL of 18033d4 (setup -211.6 ps, hold -37.4, 
 Closed: specification, interface and review documents; the whole RTL at full size, frozen at 981a9be, with one change after it for a reason from a run report (c9933e3), and the mends of five port faults (8b08f23), of coefficient accesses that a core reset meets on their way to the core side (18033d4) and of the same accesses when a register reset follows the core reset (c6995b6), each with a bench test that failed before it; the bench (ten runs) with coverage over 90% at both levels; the S4 check, the read-back at the clamps and the lane gate request check, each seen to fail on a planted fault (`signoff` faults); the idle run's check that every lane clock stops and the update slot check, each seen to fail on the mutant it answers, and on their planted faults (`signoff run signoff/vpe_top.toml --only faults` passed all five faults, 2,192 s, on the RTL and bench of 8b08f23 and 63ea5f3, again in T28's whole run on 18033d4 (2,880 s) and in T29's on c6995b6 (3,192 s)); constraints for both levels and all three modes; placed timing within 45 ps at both levels in func, bist and shift (L6, T11, T12 and T14); the lane from synthesis to GDS on the present RTL with its whole sign-off run (L9, repeated by L10 on a new machine with the top's RTL of 8b08f23: no slew pin over the limit, open only on size, rtl and slack); the top of the RTL of c6995b6 from synthesis to GDS with its whole sign-off run (T29: routed with no router marker; SIGNOFF OPEN, the rtl check passing 7 of 7; slack, electrical, clocks and levels open), after the tops on the RTL of 18033d4 (T28), 8b08f23 (T27) and before it (T22); the top's own clock gating (96.3% on T29's final database); the first full pass at both levels, with the lane's second whole run (SIGNOFF OPEN), flat timing of both levels in func, shift and bist at SS and FF, power ratios and SRAM idle on the final databases, and every miss in `signoff/pending`; the top's global route without overflow (T14, design review R13); the update bus leaving its send register with no logic after it and the lanes' `upd_ready` registered at the top; the result bus and read data merged in lane order; the lane gate enables registered at the root; the project's own checks (floorplan figures, SLVT share, chains, clock gating, lane gates, flat timing and skew, power ratios, SRAM idle, IR drop, scan shift simulation, four-state simulation), each seen to fail on a bad input.
 
 Open:
-- Top of the mended RTL (run T29, on c6995b6). Setup misses by 232.9 ps at SS on 610 endpoints, from lane 0's `vec_out_valid` into the enable of line 0's egress clock gate, on nets that cross the 782 um row in one cycle; global route read -128.3 ps, and the routed wires cost about 100 ps more (T28: -157.1 and -211.6 ps). `scan_out[14]` misses its output budget by 77.2 ps at SS. Hold is met at SS and TT and misses by 14.6 ps at FF on 47 endpoints, from the memory test's result registers into the register block's read data (T28: -37.4, -38.9 and -54.3 ps, mostly port paths, which the repair at global route had judged against a reference register chosen before any parasitics). 195 pins stay over the slew limit at SS (worst 528.3 ps), and the port register skew is 73.8 ps at SS and 45.0 ps at FF against 44.5 ps. The clock slew reaches 196.5 ps at TT at the ingress's `vec_data` registers against 60 ps (T28: 189.8 ps; T22: 155.2 ps), and IR drop reads 4.90% and 5.06% (T22: 4.87% and 4.96%): both stay past the figures listed for T22, and neither was worked on in T29. The ECO on the routed database (`make eco LEVEL=vpe_top`, flow of 0b043c2) put 170 slew buffers on 154 nets and 374 hold buffers on T29's extracted wires, but its whole route held at 93 markers in its ninth iteration and was stopped, so the final stage starts from the routed database; flow/eco.tcl stays in the tree, outside the chain and CI.
+- Top of the mended RTL (run T30, on the sources of 757caf1). Setup misses by 196.4 ps at SS, from `u_ingress/pin_dir_reg` into the ingress's `vec_data` registers, and by 28.5 ps at TT; `us_in_ready` misses its output budget by 153.9 ps at SS from the core reset root. Hold misses by 22.2 ps at TT and 52.6 ps at FF: lane 2's `vec_out_data` into line 3's egress result registers, which four useful-skew delay buffers (72.4 ps) clock later behind their gate for its enable's setup, and scan inputs into the tracking controller; the repair at global route read -6.29 ps for the whole top. 141 pins are over the slew limit at SS and four outputs in line 1's egress slice over their capacitance limit (25.90 fF). The clock slew repair took the clock pins over 60 ps at TT from 493 to 93 by a reading of the run's TT timing table, but lane 1's clock pin reads 175.8 ps: its net was made by the routed balance after the first slew pass, and the second pass read it with no wire. IR drop was not measured on T30. T29 (previous layout of the same RTL, lane views of L10): Setup misses by 232.9 ps at SS on 610 endpoints, from lane 0's `vec_out_valid` into the enable of line 0's egress clock gate, on nets that cross the 782 um row in one cycle; global route read -128.3 ps, and the routed wires cost about 100 ps more (T28: -157.1 and -211.6 ps). `scan_out[14]` misses its output budget by 77.2 ps at SS. Hold is met at SS and TT and misses by 14.6 ps at FF on 47 endpoints, from the memory test's result registers into the register block's read data (T28: -37.4, -38.9 and -54.3 ps, mostly port paths, which the repair at global route had judged against a reference register chosen before any parasitics). 195 pins stay over the slew limit at SS (worst 528.3 ps), and the port register skew is 73.8 ps at SS and 45.0 ps at FF against 44.5 ps. The clock slew reaches 196.5 ps at TT at the ingress's `vec_data` registers against 60 ps (T28: 189.8 ps; T22: 155.2 ps), and IR drop reads 4.90% and 5.06% (T22: 4.87% and 4.96%): both stay past the figures listed for T22, and neither was worked on in T29. The ECO on the routed database (`make eco LEVEL=vpe_top`, flow of 0b043c2) put 170 slew buffers on 154 nets and 374 hold buffers on T29's extracted wires, but its whole route held at 93 markers in its ninth iteration and was stopped, so the final stage starts from the routed database; flow/eco.tcl stays in the tree, outside the chain and CI.
 - Bench seeds. The bench runs pass with their default seed. A probe of test=backpressure with +seed=1 to 300 found the update slot check failing at a few seeds (2 of 300 on the RTL before 8b08f23, 6 on a tree with two of its changes), where an update read of the same tone and matrix comes before a vector read that the ingress held behind another lane's vector, and the bench then takes the update read for the vector read. On the RTL of 8b08f23, 23 of those 300 seeds fail the direction check's test that the ingress did not turn while the served input offered without a gap. A trace of seeds 19 and 162 shows turns that the interface allows (while neither input has had a `_first` vector, and after tone 511), where the served input's ready, registered at the edge before, lets one more transfer in at the change. So the check misjudges those seeds. A bench change that models both (the turn allowed for one transfer, and each vector's earliest release to the bus from the port transfers) gave 0 failing seeds of 300 in a probe. It still reported the 45 seeds at which the ingress before 8b08f23 turns one vector late. It is not in the bench yet, since coverage, mutants and the planted faults have not been run on it.
 - Top after its first complete pass (T22, the RTL before 8b08f23, kept as history). Setup missed by 247.2 ps at sign-off (118.2 ps at global route) on the nets that cross the row in one cycle (the ingress's broadcast bus into the lanes, the BIST addresses into lane 3, the slot select that drives all 96 `vec_data` registers, the lanes' results into the egress). The net into the lanes' `vec_in_first` is one INVx5 with a slew of 1.5 ns at lane 3's pin, which repair never saw because the lanes' views carry no slew limit on their pins; the flat check, which carries that slew into the lane, reads -474.0 ps. The constraints now set the 320 ps limit on the whole design, so that repair and sign-off's electrical check see those pins. Three runs of the top's global route since T22 have not beaten it: T25 with the slew limit alone (-125.4 ps; the lanes' pins fall from 1,308 to at most 552 ps of slew, but 50 pins stay over the limit, among them the error-buffer SRAMs' clock pins at 561 ps, which repair leaves alone), T23 from synthesis (-573.9 ps after the incremental route; with 60 um clock repeaters the lanes' clock pins came 171 ps later on the routed wires and the balance delayed every register by about 100 ps), T24 on T21's tree (-70.5 ps after repair on the estimate, -173.4 ps and hold -33.8 ps once the incremental route put the repair's 1,668 cells on wires). The incremental route after repair is where the estimate breaks. Hold repair's buffers on registers that also start setup-critical paths (`slot_valid`, `pin_dir`) cost setup. The ECO stage on the routed top was stopped in its scratch route (14,617 markers after the first iteration). The tree gives port register skew of 170.8 ps and 436 clock pins over 60 ps of slew at TT. Next: the error-buffer SRAMs' clock pins buffered in the tree stage, repeaters planned on the row's long nets before placement's repair, and a route of the repair's cells that is judged after the incremental route rather than before it.
 - Top timing. After global route T14 missed setup by 224.5 ps (TNS -35.1 ns) on the broadcast bus from the ingress into lanes 0, 2 and 3 and at lane 2's reset pin (-187.4 ps); repair stopped with `RSZ-0062`; hold was met (+4.4 ps). A probe of T14's global-routed database with placement parasitics put the cause in the clock tree and in single registers that serve the whole 782 um row: the lanes' clock pins spread by 107 ps, the top's registers ended about 40 ps after the lanes' on average, the gated branches' gates were clocked about 250 ps ahead of their registers, and the BIST, update and read-data buses crossed the row in one cycle. The present tree stage answers the first three (setup -101.9 ps after the tree on T14's scan database with the lane pin balance and the gate delay moved ahead of the gates, worst then the BIST write data into error-buffer SRAM B behind 17 hold buffers, which the SRAM clocking now addresses, then lane 3's BIST inputs and the update bus into lane 3). Lane port registers did not answer the fourth (runs T15 and T16, below). The first full run with the new tree stage (T17) and its repeats T18 and T19 diverged in global placement (`GPL-0305`) after the routability step. With the density penalty growing by at most 3% an iteration (70cd6b5), run T20 placed without divergence: -67.5 ps after scan and repair, -149.5 ps after the tree (TNS -6.84 ns, hold -26.8 ps, 7,308 hold buffers), where error-buffer SRAM B is still clocked 90 ps after the memory test register that drives its write data. T20's global route ended without overflow (548,431 um), and after repair on routed parasitics (`RSZ-0062` again) setup was -190.9 ps (TNS -17.5 ns) on the ingress's broadcast bus into lanes 3 and 0, against T14's -224.5 ps, and hold -4.2 ps. The top is therefore not routed in detail and has no GDS or whole sign-off run. Probes of T20's global route put the 190.9 ps in the clock: routed, the top's registers came 77 ps after the lanes' (826.7 against about 750 ps) and the ingress's another 63 ps later, while the egress's result clock gates, whose enable comes from the lanes, were clocked 230 ps ahead of their registers (the tree stage's hoist skips a gate whose branch holds a dummy load of the tree builder). Taking 71 ps of port delay out moved the miss from the lanes' inputs (-118.4 ps) to those gates (-220.9 ps), so both have to be answered together. The routed clock balance (above) answers both on T20's database (-110.7 ps before repair, TNS -5.1 ns against -24.1 ns), but it is off until the crash in the repair after it is understood. T21 (lane views from the routed lane) reached -86.6 ps after the tree.
@@ -107,7 +107,7 @@ Open:
 - Lane views from the routed lane. The routed views had given mean register latencies of 275.1, 198.1 and 154.9 ps at SS, TT and FF for L6, against sign-off's 396, 288 and 228 ps, because the extracted parasitics were never read into the timing engine. The views and the final report now read them back from a SPEF; a view written so from L6's final database gives 427.1 ps at SS. T27 and T28 used the views from L10's final database (mean register latency 399.7 ps at SS); T26 used those of L10's global route (427.6 ps), and its tree then needed 1,722 hold buffers against T27's 6,968.
 - Lane size. 93,400 cells (L7; L6: 93,399) against the 27,000 estimate, with `MAC_CELLS` = 4. The five complex 18x18 multipliers and the reciprocal take about 55,000 cells. `vpe_lane:size` is pending (84,598 cells at sign-off against at most 81,000).
 - Lane utilization is 59.1% routed and filled in L9 (59.0% in L6, 58% in L5) against 54%, mostly hold buffers and repair after placement at 52%.
-- IR drop is 4.90% (VDD) and 5.06% (VSS) against 3% on T29's and L10's final databases (T28: 4.89% and 4.98%; T27: 4.73% and 5.03%; T22 with L9: 4.87% and 4.96%; 4.66% on the T2 grid). The top's grid takes 4.46% and 4.55% of it; the drop lies in the M7 straps and the vias from the lanes' M6 pins up to M8 (top_placement.rst). T29's full load (218.66 mW at TT) is 2.03 mW above T28's, and its repair at global route put in 2,149 hold buffers against T28's 54.
+- IR drop was not measured on T30's final database. It is 4.90% (VDD) and 5.06% (VSS) against 3% on T29's and L10's final databases (T28: 4.89% and 4.98%; T27: 4.73% and 5.03%; T22 with L9: 4.87% and 4.96%; 4.66% on the T2 grid). The top's grid takes 4.46% and 4.55% of it; the drop lies in the M7 straps and the vias from the lanes' M6 pins up to M8 (top_placement.rst). T29's full load (218.66 mW at TT) is 2.03 mW above T28's, and its repair at global route put in 2,149 hold buffers against T28's 54.
 - Top own cells are 30,740 (T10) against the 18,000 estimate; the correction trees left in gates added about 7,000.
 - C = 2 is specified and modelled but not built.
 - Mutant survivors. The `signoff` mutants check on the RTL of c9933e3 with the present bench catches top 29 of 30 and 20 of 20 and lane 29 of 30 and 19 of 20, in runs of `signoff run --only lock,design,bench,coverage,mutants` at each level. Two top survivors of the earlier bench are now caught by checks of specified behaviour, and each fails on the mutant it answers:
