@@ -83,16 +83,29 @@ foreach lane $lanes {
   while {$added < 10 && $latest - [pin_latency $name/clk_core] > $step / 2.0} {
     set pin_net [[$lane findITerm clk_core] getNet]
     set driver [$pin_net getFirstOutput]
-    lassign [[$driver getInst] getLocation] x y
+    set driver_inst [$driver getInst]
+    lassign [$driver_inst getLocation] x y
     incr added
-    # the new buffer drives the lane's pin net from a net of its own, which the old driver now drives
     set buffer [odb::dbInst_create $block $delay_master ${name}_routed_delay_$added]
     set net [odb::dbNet_create $block ${name}_routed_delay_$added]
     $net setSigType CLOCK
-    $driver disconnect
-    $driver connect $net
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $pin_net
+    if {[string match BUF* [[$driver_inst getMaster] getName]]} {
+      # The new buffer goes ahead of the buffer that drives the pin net, which keeps driving the wire
+      # to the pin. On run T30 each new buffer drove the pin net itself: lane 1's pin, 83 um from the
+      # BUFx4 delay buffers, read 175.8 ps of slew at TT at sign-off.
+      set input [$driver_inst findITerm A]
+      set source [$input getNet]
+      $input disconnect
+      $input connect $net
+      [$buffer findITerm A] connect $source
+      [$buffer findITerm Y] connect $net
+    } else {
+      # the new buffer drives the lane's pin net from a net of its own, which the old driver now drives
+      $driver disconnect
+      $driver connect $net
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $pin_net
+    }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     routed_estimate
@@ -155,29 +168,48 @@ for {set round 0} {$round < 20} {incr round} {
     break
   }
   set previous_gap $gap
-  set chain [lsort -dictionary [lmap inst [$block getInsts] {
-    expr {[string match clk_core_delay_* [$inst getName]] ? [$inst getName] : [continue]}
-  }]]
-  if {$gap > 0 && [llength $chain]} {
-    # the top is late: the buffer of the chain next to the tree goes first
-    remove_clock_buffer [$block findInst [lindex $chain 0]]
-  } elseif {$gap > 0} {
-    # the top is late with no chain left: the lanes' gates are delayed
-    set gate_clocks {}
-    foreach load [$port_net getITerms] {
-      if {[$load isInputSignal] && [string match ICG* [[[$load getInst] getMaster] getName]]
-          && [string match *u_gate.u_cell [[$load getInst] getName]]} {
-        lappend gate_clocks $load
-      }
+  # The tree stage's delay chain (clk_core_delay_*) stands either between the port and the top's tree
+  # or between the port and the lanes' gates, as the tree stage found the blocks or the top early. On
+  # run T30's tree it stands ahead of the gates; taking a buffer out of it there makes the lanes earlier.
+  set gate_clocks {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [string match *u_gate.u_cell [$inst getName]]} {
+      lappend gate_clocks [$inst findITerm CLK]
     }
-    insert_clock_buffer $block $delay_master lane_gates_routed_delay_$round $port_net $gate_clocks \
-      $port_x [expr {$port_y + [ord::microns_to_dbu 3.0]}]
+  }
+  set gate_net [[lindex $gate_clocks 0] getNet]
+  set gate_path {}
+  set net $gate_net
+  while {[$net getFirstOutput] ne "NULL"} {
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    lappend gate_path [$driver getName]
+    set net [[$driver findITerm A] getNet]
+  }
+  set tree_chain [lsort -dictionary [lmap inst [$block getInsts] {
+    expr {[string match clk_core_delay_* [$inst getName]] && [$inst getName] ni $gate_path ? [$inst getName] : [continue]}
+  }]]
+  set gate_driver [lindex $gate_path 0]
+  if {$gap > 0 && [llength $tree_chain]} {
+    # the top is late: the buffer of the chain next to the tree goes first
+    remove_clock_buffer [$block findInst [lindex $tree_chain 0]]
+  } elseif {$gap > 0} {
+    # the top is late with no chain ahead of its tree: the lanes' gates are delayed
+    lassign [[[lindex $gate_clocks 0] getInst] getLocation] gate_x gate_y
+    insert_clock_buffer $block $delay_master lane_gates_routed_delay_$round $gate_net $gate_clocks \
+      $gate_x [expr {$gate_y + [ord::microns_to_dbu 3.0]}]
+  } elseif {[string match clk_core_delay_* $gate_driver]} {
+    # the top is early and a chain delays the lanes' gates: its buffer next to the gates goes first
+    remove_clock_buffer [$block findInst $gate_driver]
   } else {
     # the top is early: a buffer goes between the port and the top's tree
     set tree_loads {}
     foreach load [$port_net getITerms] {
       set load_master [[[$load getInst] getMaster] getName]
-      if {[$load isInputSignal] && ![string match ICG* $load_master] && ![string match DFFLQN* $load_master]} {
+      if {[$load isInputSignal] && ![string match ICG* $load_master] && ![string match DFFLQN* $load_master]
+          && [[$load getInst] getName] ni $gate_path} {
         lappend tree_loads $load
       }
     }
