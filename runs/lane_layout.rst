@@ -750,6 +750,19 @@ T30's stages and, from 19:29, T30's whole run) had finished these checks when th
 lock, design, structure, equiv, placement, crossings, lvs, corners, macros, power and routing pass;
 size, slack (52 of 54 items) and rtl (5 of 6) are open on their pending rows. From the slack check's
 timing tables: setup -20.1 ps at SS in func and bist (2 endpoints, TNS -0.03 ns, into the MAC array's
-operand registers from ``update/select_row[0]_reg``), +85.7 ps at TT and +101.7 ps at FF; hold +31.9,
+operand registers from ``update/select_row[0]_reg``), +157.7 ps at TT and +214.8 ps at FF; hold +31.9,
 +23.2 and +2.2 ps at SS, TT and FF, so the one hold miss of L9 and L10 (-0.9 ps at FF) is gone; shift
 setup +2,847.3 ps at SS.
+
+The run ended at 20:50:
+
+::
+
+   FAIL  electrical   16 of 19 items passed, 11087 s
+           fail slew/func/SS: 4 pins over; worst update/_36851_/A2 0.3614 ns (at most 0.32), control/staging[143]_reg/SI 0.3469 ns (at most 0.32)
+   SIGNOFF FAIL vpe_lane (not signed off): 23 passed; failed: electrical; open: size, rtl, slack; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Size (84,599 cells) and rtl (56 of 9,134 registers' next states differing) read as in L9 and L10.
+The slack table is runs/vpe_lane_l11_slack.txt. The four slew pins are new: L9 and L10 had no pin over
+the limit (worst 292.6 ps). They were not traced; the row ``vpe_lane:electrical`` in signoff/pending
+was added after the run, so the run itself reads FAIL.

@@ -799,10 +799,10 @@ on the flow of e0bdf4b.
      - top_layout.rst
    * - L11
      - 8f5e724 (lane sources of L9, shared scripts of 23873f2), on a new machine
-     - synthesis to GDS and views, 10 threads
-     - -92.8 placement, +25.1 scan, -3.2 tree, -1.2 global route, -20.1 final (flow's extraction)
-     - -0.028 final
-     - +17.9 tree (12,467 hold buffers), +19.7 global route (1,209 more), +31.9 final
+     - synthesis to GDS and views, 10 threads, and the whole sign-off run (SIGNOFF FAIL on electrical)
+     - -92.8 placement, +25.1 scan, -3.2 tree, -1.2 global route, -20.1 final and sign-off
+     - -0.028 final and sign-off
+     - +17.9 tree (12,467 hold buffers), +19.7 global route (1,209 more), +31.9 final; met at every corner in sign-off (+2.2 at FF)
      - none (705,201 um)
      - 0 router markers after 8 iterations (542,063 um)
      - 18,907 (59%) final

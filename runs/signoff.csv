@@ -5,18 +5,18 @@ vpe_lane,bench_update_interval_cycles,12
 vpe_lane,bench_vector_latency_cycles,16
 vpe_lane,bench_window_end_ns,13362.9
 vpe_lane,bench_window_start_ns,338.3
-vpe_lane,cell_area_um2,13194.5
+vpe_lane,cell_area_um2,13183.1
 vpe_lane,core_area_um2,32030.5
 vpe_lane,die_area_um2,32922.3
 vpe_lane,excepted_endpoints,0
 vpe_lane,exceptions,1
-vpe_lane,hold_slack_ns,-0.000906
+vpe_lane,hold_slack_ns,0.00219
 vpe_lane,period_ns,0.889
-vpe_lane,power_mw,20.7497
-vpe_lane,setup_slack_ns,-0.037157
+vpe_lane,power_mw,20.72
+vpe_lane,setup_slack_ns,-0.020124
 vpe_lane,synth_cells,93396
 vpe_lane,timed_endpoints,66041
-vpe_lane,wire_length_um,542108
+vpe_lane,wire_length_um,542063
 vpe_top,bench_mac_cells,4
 vpe_top,bench_tone_interval_cycles,1
 vpe_top,bench_update_interval_cycles,12

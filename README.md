@@ -6,7 +6,7 @@ Clinker-VPE is a G.fast vectoring engine for one quarter of the band: 4 lines by
 
 <img src="runs/vpe_lane_l11_final.png" width="300" alt="vpe_lane routed and filled (run L11), banks in the north row, ports on the south edge">
 
-The design is not signed off. The RTL was frozen at commit 981a9be, and four changes have followed: a register at the lane's reset pin, with one stage less in the top's reset pipeline (c9933e3, from run T11's report), mends of five faults at the top's ports (8b08f23), a mend of coefficient accesses that a core reset meets on their way to the core side (18033d4), and a mend of the same accesses when a register reset follows the core reset (c6995b6), each mend with a bench test that fails on the RTL before it. The core reset root stays low for at least four edges, so that a pulse between two clock edges cannot let the lanes' state from before the reset through. The register port resets from its synchronizer, so `reg_ack` is low from the first `clk_reg` edge after `rst_reg_n` falls. The core side holds its core-up bit (PORT_STATUS) low for 64 cycles after its reset, so the register port sees every core reset and every request that the port sent before it saw the reset arrives while the bit is low, and the port marks an access that a core reset met after the port had seen the core up. A coefficient access that a core reset interrupts, marked, arriving while the core-up bit is low, or cut while on the core side, is acknowledged without effect, also when a register reset clears the port's mark, so no matrix or staging register is written with the reset COEF_SELECT, and an access already acknowledged keeps its read data while the register side takes it. The ingress turns after tone 511 also for a vector that starts to wait at that edge. The lane's sources are unchanged by these mends. Run L10 rebuilt the lane from synthesis on a new machine and repeated run L9 to the last digit; its latest whole `signoff run`, with the top RTL and bench of c6995b6, reads SIGNOFF OPEN, open on size, rtl and slack only (setup -37.2 ps at SS on 6 endpoints, hold -0.9 ps at FF on one), with the same slack table as its first. Run T29 built the top of c6995b6 from synthesis to GDS with the lane's views from L10's final database, routed with no marker. Its repair at global route now reads the constraints after the routed parasitics, since the port budgets take their reference register from the clock arrival, and that put T28's port hold misses right. Its whole `signoff run` reads SIGNOFF OPEN: slack, clocks, electrical and levels are open on their pending rows (setup -232.9 ps at SS on 610 endpoints, `scan_out[14]` 77.2 ps over its output budget, hold met at SS and TT and -14.6 ps at FF on 47 endpoints, 195 pins over the 320 ps slew limit at SS and none over a capacitance limit, port register skew 73.8 ps at SS and 45.0 ps at FF, clock slew up to 196.5 ps at TT), and the rtl check passes 7 of 7. The project's own checks on T29 with L10 pass except flat timing in func (setup -239.7 ps at SS, hold -43.6 ps at SS and -52.6 ps at FF), clock skew across the hierarchy (280.5 ps), IR drop (4.90% and 5.06%) and lane utilization (59.1%). The ECO on the routed database was tried on T29 and is not used: its whole route after the repair stopped at 93 markers. The machine was then replaced. Run L11 rebuilt the lane from synthesis with the present scripts: routed with no marker, its final stage reads setup -20.1 ps and hold +31.9 ps at SS on the flow's extraction (L10: -37.2 ps and +24.4 ps). Run T30 built the top of c6995b6 from synthesis on L11's views with the flow of 757caf1, which repairs clock slew on the routed estimate and balances the lanes with their insertion at the slew measured at their clock pins: routed with no marker, its final stage reads setup -196.4 ps and hold +5.86 ps at SS on the flow's extraction (T29: -232.9 ps and +4.15 ps). Their whole sign-off runs had judged slack, clocks and electrical when this README was last changed: L11 meets hold at every corner and misses setup by 20.1 ps at SS on 2 endpoints; T30 misses setup by 196.4 ps at SS and 28.5 ps at TT and hold by 22.2 ps at TT and 52.6 ps at FF (T29: hold met at SS and TT, -14.6 ps at FF), has 141 pins over the slew limit at SS and four outputs over their capacitance limit, and its worst clock pin slew reads 175.8 ps at TT at lane 1's clock pin. Flat timing of T30 with L11 meets hold at SS (+14.0 ps, where T29 with L10 read -43.6 ps) and misses it by 60.1 ps at FF. So T30 is past the figures listed for T22 in hold at TT and FF, flat hold at FF, capacitance and the worst clock slew, and IR drop was not measured on it; runs/top_layout.rst traces the hold misses to useful skew behind line 3's egress gate and to a repair estimate at FF that was at least 46 ps short, and the clock slew to lane pin nets that the second slew pass judged without their wires. Figures below that name T30 or L11 come from the sources of 757caf1; those that name T29 and L10 from commit c6995b6's RTL and the flow of 0b043c2. `make signoff` runs both levels' sign-off runs and then every own check, and fails when any of them fails; for T29 the same steps ran one by one, partly side by side, not as one `make signoff`.
+The design is not signed off. The RTL was frozen at commit 981a9be, and four changes have followed: a register at the lane's reset pin, with one stage less in the top's reset pipeline (c9933e3, from run T11's report), mends of five faults at the top's ports (8b08f23), a mend of coefficient accesses that a core reset meets on their way to the core side (18033d4), and a mend of the same accesses when a register reset follows the core reset (c6995b6), each mend with a bench test that fails on the RTL before it. The core reset root stays low for at least four edges, so that a pulse between two clock edges cannot let the lanes' state from before the reset through. The register port resets from its synchronizer, so `reg_ack` is low from the first `clk_reg` edge after `rst_reg_n` falls. The core side holds its core-up bit (PORT_STATUS) low for 64 cycles after its reset, so the register port sees every core reset and every request that the port sent before it saw the reset arrives while the bit is low, and the port marks an access that a core reset met after the port had seen the core up. A coefficient access that a core reset interrupts, marked, arriving while the core-up bit is low, or cut while on the core side, is acknowledged without effect, also when a register reset clears the port's mark, so no matrix or staging register is written with the reset COEF_SELECT, and an access already acknowledged keeps its read data while the register side takes it. The ingress turns after tone 511 also for a vector that starts to wait at that edge. The lane's sources are unchanged by these mends. Run L10 rebuilt the lane from synthesis on a new machine and repeated run L9 to the last digit; its latest whole `signoff run`, with the top RTL and bench of c6995b6, reads SIGNOFF OPEN, open on size, rtl and slack only (setup -37.2 ps at SS on 6 endpoints, hold -0.9 ps at FF on one), with the same slack table as its first. Run T29 built the top of c6995b6 from synthesis to GDS with the lane's views from L10's final database, routed with no marker. Its repair at global route now reads the constraints after the routed parasitics, since the port budgets take their reference register from the clock arrival, and that put T28's port hold misses right. Its whole `signoff run` reads SIGNOFF OPEN: slack, clocks, electrical and levels are open on their pending rows (setup -232.9 ps at SS on 610 endpoints, `scan_out[14]` 77.2 ps over its output budget, hold met at SS and TT and -14.6 ps at FF on 47 endpoints, 195 pins over the 320 ps slew limit at SS and none over a capacitance limit, port register skew 73.8 ps at SS and 45.0 ps at FF, clock slew up to 196.5 ps at TT), and the rtl check passes 7 of 7. The project's own checks on T29 with L10 pass except flat timing in func (setup -239.7 ps at SS, hold -43.6 ps at SS and -52.6 ps at FF), clock skew across the hierarchy (280.5 ps), IR drop (4.90% and 5.06%) and lane utilization (59.1%). The ECO on the routed database was tried on T29 and is not used: its whole route after the repair stopped at 93 markers. The machine was then replaced. Run L11 rebuilt the lane from synthesis with the present scripts: routed with no marker, its final stage reads setup -20.1 ps and hold +31.9 ps at SS on the flow's extraction (L10: -37.2 ps and +24.4 ps). Run T30 built the top of c6995b6 from synthesis on L11's views with the flow of 757caf1, which repairs clock slew on the routed estimate and balances the lanes with their insertion at the slew measured at their clock pins: routed with no marker, its final stage reads setup -196.4 ps and hold +5.86 ps at SS on the flow's extraction (T29: -232.9 ps and +4.15 ps). L11's whole sign-off run ended SIGNOFF FAIL on electrical (4 pins over the slew limit at SS, worst 361.4 ps; L10 had none), with size, rtl and slack open on their rows: it meets hold at every corner and misses setup by 20.1 ps at SS on 2 endpoints. T30's whole run had finished every check but faults, coverage, macros and record when this README was last changed: it misses setup by 196.4 ps at SS and 28.5 ps at TT and hold by 22.2 ps at TT and 52.6 ps at FF (T29: hold met at SS and TT, -14.6 ps at FF), has 141 pins over the slew limit at SS and four outputs over their capacitance limit, reads its worst clock pin slew at 175.8 ps at TT at lane 1's clock pin, and its rtl check failed after taking its second reading of the RTL (2,504 registers differing, as in T28), while the same check run alone on T30's files passed 7 of 7 in 157 s (`vpe_top:rtl`, pending with a 'tool:' reason). Flat timing of T30 with L11 meets hold at SS (+14.0 ps, where T29 with L10 read -43.6 ps) and misses it by 60.1 ps at FF. So T30 is past the figures listed for T22 in hold at TT and FF, flat hold at FF, capacitance and the worst clock slew, and IR drop was not measured on it; runs/top_layout.rst traces the hold misses to useful skew behind line 3's egress gate and to a repair estimate at FF that was at least 46 ps short, and the clock slew to lane pin nets that the second slew pass judged without their wires. Figures below that name T30 or L11 come from the sources of 757caf1; those that name T29 and L10 from commit c6995b6's RTL and the flow of 0b043c2. Commit 877180a then changed the top's routed balance: the lane pin delay buffers go ahead of the sized driver of the pin net, and the tree stage's delay chain is taken from the side it delays (on T30's tree it stood ahead of the lanes' gates); a probe of T30's global route stage with it read lane pin slews of 21.5 to 38.3 ps at SS, but no run has gone past that stage with it, so `make` now builds a top that differs from T30 from the global route stage on. `make signoff` runs both levels' sign-off runs and then every own check, and fails when any of them fails; for T29 the same steps ran one by one, partly side by side, not as one `make signoff`.
 
 ## Targets and results
 
@@ -21,7 +21,7 @@ Each figure names its run (runs/runs.rst) and the commit of that run. The README
 | lane cells | 27,000 (estimate), 81,000 for the `size` check | 93,400 at C = 4 (L6's sign-off counted 84,598 without buffers and ties) | L7 synthesis, 84e0be3; `signoff` size on L6 |
 | top own cells | 18,000 (estimate) | 30,740 (correction trees in gates), whole engine 404,336 | T10 synthesis, 56a70b4 |
 | lane standard-cell area | 3,400 to 5,000 um2 (floorplan window) | 10,855 um2 at synthesis | L6, 56a70b4 |
-| lane setup and hold, sign-off | met | L11: setup -20.1 ps at SS in func and bist (2 endpoints, TNS -0.03 ns), +85.7 ps at TT, +101.7 ps at FF, shift met; hold met at every corner (+31.9, +23.2 and +2.2 ps at SS, TT and FF); L9 and L10: setup -37.2 ps at SS (6 endpoints), hold -0.9 ps at FF on one scan input | L11 whole sign-off run's slack check, 757caf1; L9 whole sign-off run, sources of 812f37e |
+| lane setup and hold, sign-off | met | L11: setup -20.1 ps at SS in func and bist (2 endpoints, TNS -0.03 ns), +157.7 ps at TT, +214.8 ps at FF, shift met; hold met at every corner (+31.9, +23.2 and +2.2 ps at SS, TT and FF); L9 and L10: setup -37.2 ps at SS (6 endpoints), hold -0.9 ps at FF on one scan input | L11 whole sign-off run's slack check, 757caf1; L9 whole sign-off run, sources of 812f37e |
 | lane slew, sign-off | 320 ps | no pin over in any mode or corner, worst 292.6 ps at SS (L6: 34 pins over at SS) | L9 whole sign-off run, sources of 812f37e |
 | lane routing | no violation | L11: 0 router markers in 8 iterations, 542,063 um of wire; L9: 0 router markers in 6 iterations, 542,108 um of wire (L6: 566,391 um) | L11 detailed route, 8f5e724; L9 detailed route, 812f37e |
 | lane power and IR drop, sign-off | reported | 20.65 mW at TT on the workload, static drop 0.77 mV (0.11%) over the lane's M6 pins | L9 whole sign-off run, sources of 812f37e |
@@ -30,7 +30,7 @@ Each figure names its run (runs/runs.rst) and the commit of that run. The README
 | top setup after the tree | met at sign-off | T30, the RTL of c6995b6 with the lane's views from L11's final database: -201.9 ps (TNS -6.22 ns), hold -69.8 ps with 8,969 hold buffers; T29, the RTL of c6995b6 with the lane's views from L10's final database: -134.3 ps (TNS -7.46 ns), hold -62.2 ps with 7,691 hold buffers; T28, the RTL of 18033d4: -205.0 ps (TNS -21.1 ns), hold -56.9 ps with 7,989 | T30 tree stage, 757caf1; T29 tree stage, c6995b6 |
 | top setup after global route | met at sign-off | T30: -132.0 ps (TNS -17.30 ns), hold -6.29 ps with 1,379 more hold buffers, after the clock slew repair and the balance at the lanes' pin slew; T29: -128.3 ps (TNS -10.29 ns), hold +2.46 ps with 2,149 more hold buffers, the constraints read after the routed estimate; T28: -157.1 ps, hold -18.7 ps with 54 | T30 global route stage, 757caf1; T29 global route stage, 23873f2 |
 | top routing | no violation, no overflow | T30: no overflow at either global route of the stage (556,765 and 557,395 um), 0 router markers after 10 iterations (490,352 um of wire, 469,858 vias); T29: no overflow at either global route of the stage (548,682 and 549,084 um) with 7% of the horizontal tracks kept back, 0 router markers after 13 iterations (485,928 um of wire, 454,509 vias) | T30, 757caf1; T29, c6995b6 |
-| top setup and hold, sign-off | met | T30: setup -196.4 ps at SS in func and bist (755 endpoints, TNS -46.2 ns, read from the run's timing tables), -28.5 ps at TT (26 endpoints), FF +57.2 ps, shift met (+42.4 ps at SS); `us_in_ready` 153.9 ps over its output budget at SS; hold +5.9 ps at SS, -22.2 ps at TT (55 endpoints), -52.6 ps at FF (321 endpoints, TNS -5.11 ns); T29: setup -232.9 ps at SS (610 endpoints), TT +1.6 ps, hold met at SS and TT, -14.6 ps at FF (47 endpoints); T28: setup -211.6 ps, hold -37.4, -38.9 and -54.3 ps | T30 whole sign-off run's slack check, 757caf1; T29 whole sign-off run, c6995b6 |
+| top setup and hold, sign-off | met | T30: setup -196.4 ps at SS in func and bist (747 endpoints, TNS -45.5 ns, read from the run's timing tables), -28.5 ps at TT (25 endpoints), FF +57.2 ps, shift met (+42.4 ps at SS); `us_in_ready` 153.9 ps over its output budget at SS; hold +5.9 ps at SS, -22.2 ps at TT (55 endpoints), -52.6 ps at FF (321 endpoints, TNS -5.11 ns); T29: setup -232.9 ps at SS (610 endpoints), TT +1.6 ps, hold met at SS and TT, -14.6 ps at FF (47 endpoints); T28: setup -211.6 ps, hold -37.4, -38.9 and -54.3 ps | T30 whole sign-off run's slack check, 757caf1; T29 whole sign-off run, c6995b6 |
 | top slew, sign-off | 320 ps | T30: 141 pins over at SS, 64 at TT, 70 at FF, worst 612.1 ps at `wire11323/A`; four outputs in line 1's egress slice over their 23.04 fF capacitance limit, worst 25.90 fF; T29: 195, 128 and 163 pins, worst 528.3 ps, none over its capacitance limit; T28: 277, 224 and 224 pins, one output at 23.62 fF | T30 whole sign-off run's electrical check reports, 757caf1; T29 whole sign-off run, c6995b6 |
 | top routing overflow | none | no overflow after the first pass of the global route (560,334 um); 40 tracks in 37 cells with 15% of the horizontal tracks kept back | T14 at 4053459 |
 | south channel, busiest cut | 369 wires (specification) | 534 nets along the channel at x = 337 um after scan (T11: 643) | T14, 4053459, `make congestion` |
@@ -52,7 +52,7 @@ Flat timing and skew across both levels, T30 with L11 (`make check-flat-timing C
 
 ## Whole sign-off run of the lane
 
-L11's whole run (`signoff run signoff/vpe_lane.toml -j 4 --record`, started beside T30's stages) had finished lock, design, structure, equiv, placement, crossings, lvs, corners and macros (pass) and size, slack (52 of 54 items) and rtl (5 of 6) (open, on their pending rows) when this README was last changed; its verdict is not in this README. The lane's previous whole run (`signoff run signoff/vpe_lane.toml -j 4 --record`, 205 minutes beside T29's stages and top run) judged L10's routed, filled lane with the top RTL and bench of c6995b6: SIGNOFF OPEN, 24 checks pass, and size, rtl and slack are open on their pending rows only. Its slack table equals L10's first run's (runs/vpe_lane_l10_slack.txt); of the recorded figures the bench window (338.3 to 13,362.9 ns) and the workload power moved. The run before it, with the top RTL and bench of 18033d4, read the same verdict and slack table. The lane's second whole run (`signoff run signoff/vpe_lane.toml -j 8 --record`, sign-off configuration of fa8ddaa, about 75 minutes) judged the same routed, filled lane of run L9 after the stale electrical row had gone: SIGNOFF OPEN, 24 checks pass, and size, rtl and slack are open on their pending rows only. Every figure it recorded equals the first run's to the last digit, so runs/signoff.csv is unchanged; setup and hold by mode and corner are in runs/vpe_lane_l9_slack.txt (made by runs/slack_table.py from the run's report). The table below is the first run's, with the electrical row as the second run found it. The lane's first whole run (`signoff run signoff/vpe_lane.toml -j 10 --record`) ran on the routed, filled lane of run L9, built from the sources of commit 812f37e (the RTL of c9933e3). It took 65 minutes while the top's stages and the lane's ECO ran beside it. Its verdict is SIGNOFF FAIL on a single item: electrical found no pin over a limit, so the pending row `vpe_lane:electrical` had nothing under it, and the row was removed after the run. Size, rtl and slack failed only on items listed in `signoff/pending`. runs/signoff.csv holds this run's figures. The run before it, on L6 (64929a5, the RTL before c9933e3), ended SIGNOFF OPEN with 34 slew pins on the electrical row.
+L11's whole run (`signoff run signoff/vpe_lane.toml -j 4 --record`, 17:20 to 20:50 beside T30's stages and whole run) judged L11's routed, filled lane with the top RTL and bench of c6995b6: SIGNOFF FAIL, 23 checks pass, electrical fails (4 pins over the 320 ps slew limit at SS in every mode, worst `update/_36851_/A2` at 361.4 ps; the row `vpe_lane:electrical` was added after the run), and size (84,599 cells), rtl (56 of 9,134 registers) and slack are open on their rows. Its slack table is runs/vpe_lane_l11_slack.txt: setup -20.1 ps at SS in func and bist (2 of 18,753 endpoints), +157.7 ps at TT and +214.8 ps at FF; hold +31.9, +23.2 and +2.2 ps. Of the recorded figures the setup and hold slack, the cell area (13,183.1 um2), the wire length (542,063 um) and the workload power (20.72 mW) moved. The lane's previous whole run (`signoff run signoff/vpe_lane.toml -j 4 --record`, 205 minutes beside T29's stages and top run) judged L10's routed, filled lane with the top RTL and bench of c6995b6: SIGNOFF OPEN, 24 checks pass, and size, rtl and slack are open on their pending rows only. Its slack table equals L10's first run's (runs/vpe_lane_l10_slack.txt); of the recorded figures the bench window (338.3 to 13,362.9 ns) and the workload power moved. The run before it, with the top RTL and bench of 18033d4, read the same verdict and slack table. The lane's second whole run (`signoff run signoff/vpe_lane.toml -j 8 --record`, sign-off configuration of fa8ddaa, about 75 minutes) judged the same routed, filled lane of run L9 after the stale electrical row had gone: SIGNOFF OPEN, 24 checks pass, and size, rtl and slack are open on their pending rows only. Every figure it recorded equals the first run's to the last digit, so runs/signoff.csv is unchanged; setup and hold by mode and corner are in runs/vpe_lane_l9_slack.txt (made by runs/slack_table.py from the run's report). The table below is the first run's, with the electrical row as the second run found it. The lane's first whole run (`signoff run signoff/vpe_lane.toml -j 10 --record`) ran on the routed, filled lane of run L9, built from the sources of commit 812f37e (the RTL of c9933e3). It took 65 minutes while the top's stages and the lane's ECO ran beside it. Its verdict is SIGNOFF FAIL on a single item: electrical found no pin over a limit, so the pending row `vpe_lane:electrical` had nothing under it, and the row was removed after the run. Size, rtl and slack failed only on items listed in `signoff/pending`. runs/signoff.csv holds this run's figures. The run before it, on L6 (64929a5, the RTL before c9933e3), ended SIGNOFF OPEN with 34 slew pins on the electrical row.
 
 | check | result | figure |
 |---|---|---|
@@ -72,7 +72,7 @@ The lane's own checks on L9's final database: utilization 59.1% (fails, 54% spec
 
 ## Whole sign-off run of the top
 
-T30's whole run (`signoff run signoff/vpe_top.toml -j 10 --record`, started beside L11's) had finished lock, size, equiv, structure, design, crossings (11 of 11), parasitics, corners, lvs, placement, grid, bench (14 of 14), exceptions, constrained and sdc (pass) and slack, electrical and clocks (open) when this README was last changed; its verdict is not in this README. The top's previous whole run (`signoff run signoff/vpe_top.toml -j 8 --record`, 190 minutes) ran on run T29's routed, filled top, built from synthesis with the RTL of c6995b6 and the flow of 0b043c2, with the lane's views and GDS of L10, beside the lane's own whole run for its first 95 minutes. It ended SIGNOFF OPEN: 26 checks pass, and slack, clocks, electrical and levels are open on their pending rows only. runs/signoff.csv holds its figures, and runs/vpe_top_t29_slack.txt its setup and hold by mode and corner.
+T30's whole run (`signoff run signoff/vpe_top.toml -j 10 --record`, from 19:29 beside L11's) had finished every check but faults, coverage, macros and record when this README was last changed: lock, size, equiv, structure, design, crossings (11 of 11), parasitics, corners, lvs, placement, grid, bench (14 of 14), exceptions, constrained, sdc, routing, gatesim (20 of 20), power, ir, mutants (2 of 2), drc and goals pass; slack, electrical, clocks and levels are open on their rows; rtl failed (4 of 6 items) after its second reading of the RTL, and passed 7 of 7 run alone on the same files (`signoff run signoff/vpe_top.toml --only rtl -j 2 --out build/signoff-rtl-t30`, 157 s). Its verdict is not in this README. The top's previous whole run (`signoff run signoff/vpe_top.toml -j 8 --record`, 190 minutes) ran on run T29's routed, filled top, built from synthesis with the RTL of c6995b6 and the flow of 0b043c2, with the lane's views and GDS of L10, beside the lane's own whole run for its first 95 minutes. It ended SIGNOFF OPEN: 26 checks pass, and slack, clocks, electrical and levels are open on their pending rows only. runs/signoff.csv holds its figures, and runs/vpe_top_t29_slack.txt its setup and hold by mode and corner.
 
 | check | result | figure |
 |---|---|---|
@@ -96,6 +96,8 @@ The tops before it: run T28 on the RTL of 18033d4 (setup -211.6 ps, hold -37.4, 
 Closed: specification, interface and review documents; the whole RTL at full size, frozen at 981a9be, with one change after it for a reason from a run report (c9933e3), and the mends of five port faults (8b08f23), of coefficient accesses that a core reset meets on their way to the core side (18033d4) and of the same accesses when a register reset follows the core reset (c6995b6), each with a bench test that failed before it; the bench (ten runs) with coverage over 90% at both levels; the S4 check, the read-back at the clamps and the lane gate request check, each seen to fail on a planted fault (`signoff` faults); the idle run's check that every lane clock stops and the update slot check, each seen to fail on the mutant it answers, and on their planted faults (`signoff run signoff/vpe_top.toml --only faults` passed all five faults, 2,192 s, on the RTL and bench of 8b08f23 and 63ea5f3, again in T28's whole run on 18033d4 (2,880 s) and in T29's on c6995b6 (3,192 s)); constraints for both levels and all three modes; placed timing within 45 ps at both levels in func, bist and shift (L6, T11, T12 and T14); the lane from synthesis to GDS on the present RTL with its whole sign-off run (L9, repeated by L10 on a new machine with the top's RTL of 8b08f23: no slew pin over the limit, open only on size, rtl and slack); the top of the RTL of c6995b6 from synthesis to GDS with its whole sign-off run (T29: routed with no router marker; SIGNOFF OPEN, the rtl check passing 7 of 7; slack, electrical, clocks and levels open), after the tops on the RTL of 18033d4 (T28), 8b08f23 (T27) and before it (T22); the top's own clock gating (96.3% on T29's final database); the first full pass at both levels, with the lane's second whole run (SIGNOFF OPEN), flat timing of both levels in func, shift and bist at SS and FF, power ratios and SRAM idle on the final databases, and every miss in `signoff/pending`; the top's global route without overflow (T14, design review R13); the update bus leaving its send register with no logic after it and the lanes' `upd_ready` registered at the top; the result bus and read data merged in lane order; the lane gate enables registered at the root; the project's own checks (floorplan figures, SLVT share, chains, clock gating, lane gates, flat timing and skew, power ratios, SRAM idle, IR drop, scan shift simulation, four-state simulation), each seen to fail on a bad input.
 
 Open:
+- Lane electrical (L11). Four pins are over the 320 ps slew limit at SS in every mode, worst `update/_36851_/A2` at 361.4 ps, then `control/staging[143]_reg/SI` at 346.9 ps; L9 and L10 had none. L11's repair at global route reads the constraints after the routed estimate and differs from L10's there; the four pins were not traced, and the ECO stage, which repairs slew on extracted wires, was not run on L11.
+- The top's rtl check in a whole run (`vpe_top:rtl`, 'tool:'). In T30's whole run the check did not end its comparison on its first reading of the RTL (from 19:29) and at 20:37 read the RTL again in a second form (`synth -run coarse:fine`, `opt -full`), whose comparison reported 2,504 of 5,369 registers differing, the lane gates' falling-edge enable registers first, as T28's run did; T29's run ended on the first form and passed. Run alone on T30's files the check passes 7 of 7 in 157 s. Why the first form does not end inside a whole run was not traced.
 - Top of the mended RTL (run T30, on the sources of 757caf1). Setup misses by 196.4 ps at SS, from `u_ingress/pin_dir_reg` into the ingress's `vec_data` registers, and by 28.5 ps at TT; `us_in_ready` misses its output budget by 153.9 ps at SS from the core reset root. Hold misses by 22.2 ps at TT and 52.6 ps at FF: lane 2's `vec_out_data` into line 3's egress result registers, which four useful-skew delay buffers (72.4 ps) clock later behind their gate for its enable's setup, and scan inputs into the tracking controller; the repair at global route read -6.29 ps for the whole top. 141 pins are over the slew limit at SS and four outputs in line 1's egress slice over their capacitance limit (25.90 fF). The clock slew repair took the clock pins over 60 ps at TT from 493 to 93 by a reading of the run's TT timing table, but lane 1's clock pin reads 175.8 ps: its net was made by the routed balance after the first slew pass, and the second pass read it with no wire. IR drop was not measured on T30. T29 (previous layout of the same RTL, lane views of L10): Setup misses by 232.9 ps at SS on 610 endpoints, from lane 0's `vec_out_valid` into the enable of line 0's egress clock gate, on nets that cross the 782 um row in one cycle; global route read -128.3 ps, and the routed wires cost about 100 ps more (T28: -157.1 and -211.6 ps). `scan_out[14]` misses its output budget by 77.2 ps at SS. Hold is met at SS and TT and misses by 14.6 ps at FF on 47 endpoints, from the memory test's result registers into the register block's read data (T28: -37.4, -38.9 and -54.3 ps, mostly port paths, which the repair at global route had judged against a reference register chosen before any parasitics). 195 pins stay over the slew limit at SS (worst 528.3 ps), and the port register skew is 73.8 ps at SS and 45.0 ps at FF against 44.5 ps. The clock slew reaches 196.5 ps at TT at the ingress's `vec_data` registers against 60 ps (T28: 189.8 ps; T22: 155.2 ps), and IR drop reads 4.90% and 5.06% (T22: 4.87% and 4.96%): both stay past the figures listed for T22, and neither was worked on in T29. The ECO on the routed database (`make eco LEVEL=vpe_top`, flow of 0b043c2) put 170 slew buffers on 154 nets and 374 hold buffers on T29's extracted wires, but its whole route held at 93 markers in its ninth iteration and was stopped, so the final stage starts from the routed database; flow/eco.tcl stays in the tree, outside the chain and CI.
 - Bench seeds. The bench runs pass with their default seed. A probe of test=backpressure with +seed=1 to 300 found the update slot check failing at a few seeds (2 of 300 on the RTL before 8b08f23, 6 on a tree with two of its changes), where an update read of the same tone and matrix comes before a vector read that the ingress held behind another lane's vector, and the bench then takes the update read for the vector read. On the RTL of 8b08f23, 23 of those 300 seeds fail the direction check's test that the ingress did not turn while the served input offered without a gap. A trace of seeds 19 and 162 shows turns that the interface allows (while neither input has had a `_first` vector, and after tone 511), where the served input's ready, registered at the edge before, lets one more transfer in at the change. So the check misjudges those seeds. A bench change that models both (the turn allowed for one transfer, and each vector's earliest release to the bus from the port transfers) gave 0 failing seeds of 300 in a probe. It still reported the 45 seeds at which the ingress before 8b08f23 turns one vector late. It is not in the bench yet, since coverage, mutants and the planted faults have not been run on it.
 - Top after its first complete pass (T22, the RTL before 8b08f23, kept as history). Setup missed by 247.2 ps at sign-off (118.2 ps at global route) on the nets that cross the row in one cycle (the ingress's broadcast bus into the lanes, the BIST addresses into lane 3, the slot select that drives all 96 `vec_data` registers, the lanes' results into the egress). The net into the lanes' `vec_in_first` is one INVx5 with a slew of 1.5 ns at lane 3's pin, which repair never saw because the lanes' views carry no slew limit on their pins; the flat check, which carries that slew into the lane, reads -474.0 ps. The constraints now set the 320 ps limit on the whole design, so that repair and sign-off's electrical check see those pins. Three runs of the top's global route since T22 have not beaten it: T25 with the slew limit alone (-125.4 ps; the lanes' pins fall from 1,308 to at most 552 ps of slew, but 50 pins stay over the limit, among them the error-buffer SRAMs' clock pins at 561 ps, which repair leaves alone), T23 from synthesis (-573.9 ps after the incremental route; with 60 um clock repeaters the lanes' clock pins came 171 ps later on the routed wires and the balance delayed every register by about 100 ps), T24 on T21's tree (-70.5 ps after repair on the estimate, -173.4 ps and hold -33.8 ps once the incremental route put the repair's 1,668 cells on wires). The incremental route after repair is where the estimate breaks. Hold repair's buffers on registers that also start setup-critical paths (`slot_valid`, `pin_dir`) cost setup. The ECO stage on the routed top was stopped in its scratch route (14,617 markers after the first iteration). The tree gives port register skew of 170.8 ps and 436 clock pins over 60 ps of slew at TT. Next: the error-buffer SRAMs' clock pins buffered in the tree stage, repeaters planned on the row's long nets before placement's repair, and a route of the repair's cells that is judged after the incremental route rather than before it.
