@@ -6,7 +6,7 @@ Clinker-VPE is a G.fast vectoring engine for one quarter of the band: 4 lines by
 
 <img src="runs/vpe_lane_l11_final.png" width="300" alt="vpe_lane routed and filled (run L11), banks in the north row, ports on the south edge">
 
-The design is not signed off. The RTL was frozen at commit 981a9be, and four changes have followed: a register at the lane's reset pin, with one stage less in the top's reset pipeline (c9933e3, from run T11's report), mends of five faults at the top's ports (8b08f23), a mend of coefficient accesses that a core reset meets on their way to the core side (18033d4), and a mend of the same accesses when a register reset follows the core reset (c6995b6), each mend with a bench test that fails on the RTL before it. The core reset root stays low for at least four edges, so that a pulse between two clock edges cannot let the lanes' state from before the reset through. The register port resets from its synchronizer, so `reg_ack` is low from the first `clk_reg` edge after `rst_reg_n` falls. The core side holds its core-up bit (PORT_STATUS) low for 64 cycles after its reset, so the register port sees every core reset and every request that the port sent before it saw the reset arrives while the bit is low, and the port marks an access that a core reset met after the port had seen the core up. A coefficient access that a core reset interrupts, marked, arriving while the core-up bit is low, or cut while on the core side, is acknowledged without effect, also when a register reset clears the port's mark, so no matrix or staging register is written with the reset COEF_SELECT, and an access already acknowledged keeps its read data while the register side takes it. The ingress turns after tone 511 also for a vector that starts to wait at that edge. The lane's sources are unchanged by these mends. Run L10 rebuilt the lane from synthesis on a new machine and repeated run L9 to the last digit; its latest whole `signoff run`, with the top RTL and bench of c6995b6, reads SIGNOFF OPEN, open on size, rtl and slack only (setup -37.2 ps at SS on 6 endpoints, hold -0.9 ps at FF on one), with the same slack table as its first. Run T29 built the top of c6995b6 from synthesis to GDS with the lane's views from L10's final database, routed with no marker. Its repair at global route now reads the constraints after the routed parasitics, since the port budgets take their reference register from the clock arrival, and that put T28's port hold misses right. Its whole `signoff run` reads SIGNOFF OPEN: slack, clocks, electrical and levels are open on their pending rows (setup -232.9 ps at SS on 610 endpoints, `scan_out[14]` 77.2 ps over its output budget, hold met at SS and TT and -14.6 ps at FF on 47 endpoints, 195 pins over the 320 ps slew limit at SS and none over a capacitance limit, port register skew 73.8 ps at SS and 45.0 ps at FF, clock slew up to 196.5 ps at TT), and the rtl check passes 7 of 7. The project's own checks on T29 with L10 pass except flat timing in func (setup -239.7 ps at SS, hold -43.6 ps at SS and -52.6 ps at FF), clock skew across the hierarchy (280.5 ps), IR drop (4.90% and 5.06%) and lane utilization (59.1%). The ECO on the routed database was tried on T29 and is not used: its whole route after the repair stopped at 93 markers. The machine was then replaced. Run L11 rebuilt the lane from synthesis with the present scripts: routed with no marker, its final stage reads setup -20.1 ps and hold +31.9 ps at SS on the flow's extraction (L10: -37.2 ps and +24.4 ps). Run T30 built the top of c6995b6 from synthesis on L11's views with the flow of 757caf1, which repairs clock slew on the routed estimate and balances the lanes with their insertion at the slew measured at their clock pins: routed with no marker, its final stage reads setup -196.4 ps and hold +5.86 ps at SS on the flow's extraction (T29: -232.9 ps and +4.15 ps). L11's whole sign-off run ended SIGNOFF FAIL on electrical (4 pins over the slew limit at SS, worst 361.4 ps; L10 had none), with size, rtl and slack open on their rows: it meets hold at every corner and misses setup by 20.1 ps at SS on 2 endpoints. T30's whole run ended SIGNOFF FAIL on rtl (below), with slack, clocks, electrical and levels open and 25 checks passing (faults 5 of 5); slack table runs/vpe_top_t30_slack.txt. It misses setup by 196.4 ps at SS and 28.5 ps at TT and hold by 22.2 ps at TT and 52.6 ps at FF (T29: hold met at SS and TT, -14.6 ps at FF), has 141 pins over the slew limit at SS and four outputs over their capacitance limit, its clocks check reads the worst register clock pin slew at 96.8 ps at TT (90 of 5,440 pins over 60 ps; T29: 196.5 ps, listed 155.2 ps) and port register skew of 114.3, 106.1 and 98.6 ps at SS, TT and FF (T29: 73.8, 55.5, 45.0 ps; listed 80.7 ps at FF), while its timing table puts lane 1's clock pin at 175.8 ps, and its rtl check failed after taking its second reading of the RTL (2,504 registers differing, as in T28), while the same check run alone on T30's files passed 7 of 7 in 157 s (`vpe_top:rtl`, pending with a 'tool:' reason). Flat timing of T30 with L11 meets hold at SS (+14.0 ps, where T29 with L10 read -43.6 ps) and misses it by 60.1 ps at FF. So T30 is past the figures listed for T22 in hold at TT and FF, flat hold at FF, capacitance and port register skew at FF, and within them in the worst clock slew, and IR drop was not measured on it; runs/top_layout.rst traces the hold misses to useful skew behind line 3's egress gate and to a repair estimate at FF that was at least 46 ps short, and the clock slew to lane pin nets that the second slew pass judged without their wires. Figures below that name T30 or L11 come from the sources of 757caf1; those that name T29 and L10 from commit c6995b6's RTL and the flow of 0b043c2. Commit 877180a then changed the top's routed balance: the lane pin delay buffers go ahead of the sized driver of the pin net, and the tree stage's delay chain is taken from the side it delays (on T30's tree it stood ahead of the lanes' gates); a probe of T30's global route stage with it read lane pin slews of 21.5 to 38.3 ps at SS, but no run has gone past that stage with it, so `make` now builds a top that differs from T30 from the global route stage on. `make signoff` runs both levels' sign-off runs and then every own check, and fails when any of them fails; for T29 the same steps ran one by one, partly side by side, not as one `make signoff`.
+The design is not signed off. The RTL was frozen at commit 981a9be, and four changes have followed: a register at the lane's reset pin, with one stage less in the top's reset pipeline (c9933e3, from run T11's report), mends of five faults at the top's ports (8b08f23), a mend of coefficient accesses that a core reset meets on their way to the core side (18033d4), and a mend of the same accesses when a register reset follows the core reset (c6995b6), each mend with a bench test that fails on the RTL before it. The core reset root stays low for at least four edges, so that a pulse between two clock edges cannot let the lanes' state from before the reset through. The register port resets from its synchronizer, so `reg_ack` is low from the first `clk_reg` edge after `rst_reg_n` falls. The core side holds its core-up bit (PORT_STATUS) low for 64 cycles after its reset, so the register port sees every core reset and every request that the port sent before it saw the reset arrives while the bit is low, and the port marks an access that a core reset met after the port had seen the core up. A coefficient access that a core reset interrupts, marked, arriving while the core-up bit is low, or cut while on the core side, is acknowledged without effect, also when a register reset clears the port's mark, so no matrix or staging register is written with the reset COEF_SELECT, and an access already acknowledged keeps its read data while the register side takes it. The ingress turns after tone 511 also for a vector that starts to wait at that edge. The lane's sources are unchanged by these mends. Run L10 rebuilt the lane from synthesis on a new machine and repeated run L9 to the last digit; its latest whole `signoff run`, with the top RTL and bench of c6995b6, reads SIGNOFF OPEN, open on size, rtl and slack only (setup -37.2 ps at SS on 6 endpoints, hold -0.9 ps at FF on one), with the same slack table as its first. Run T29 built the top of c6995b6 from synthesis to GDS with the lane's views from L10's final database, routed with no marker. Its repair at global route now reads the constraints after the routed parasitics, since the port budgets take their reference register from the clock arrival, and that put T28's port hold misses right. Its whole `signoff run` reads SIGNOFF OPEN: slack, clocks, electrical and levels are open on their pending rows (setup -232.9 ps at SS on 610 endpoints, `scan_out[14]` 77.2 ps over its output budget, hold met at SS and TT and -14.6 ps at FF on 47 endpoints, 195 pins over the 320 ps slew limit at SS and none over a capacitance limit, port register skew 73.8 ps at SS and 45.0 ps at FF, clock slew up to 196.5 ps at TT), and the rtl check passes 7 of 7. The project's own checks on T29 with L10 pass except flat timing in func (setup -239.7 ps at SS, hold -43.6 ps at SS and -52.6 ps at FF), clock skew across the hierarchy (280.5 ps), IR drop (4.90% and 5.06%) and lane utilization (59.1%). The ECO on the routed database was tried on T29 and is not used: its whole route after the repair stopped at 93 markers. The machine was then replaced. Run L11 rebuilt the lane from synthesis with the present scripts: routed with no marker, its final stage reads setup -20.1 ps and hold +31.9 ps at SS on the flow's extraction (L10: -37.2 ps and +24.4 ps). Run T30 built the top of c6995b6 from synthesis on L11's views with the flow of 757caf1, which repairs clock slew on the routed estimate and balances the lanes with their insertion at the slew measured at their clock pins: routed with no marker, its final stage reads setup -196.4 ps and hold +5.86 ps at SS on the flow's extraction (T29: -232.9 ps and +4.15 ps). L11's whole sign-off run ended SIGNOFF FAIL on electrical (4 pins over the slew limit at SS, worst 361.4 ps; L10 had none), with size, rtl and slack open on their rows: it meets hold at every corner and misses setup by 20.1 ps at SS on 2 endpoints. T30's whole run ended SIGNOFF FAIL on rtl (below), with slack, clocks, electrical and levels open and 25 checks passing (faults 5 of 5); slack table runs/vpe_top_t30_slack.txt. It misses setup by 196.4 ps at SS and 28.5 ps at TT and hold by 22.2 ps at TT and 52.6 ps at FF (T29: hold met at SS and TT, -14.6 ps at FF), has 141 pins over the slew limit at SS and four outputs over their capacitance limit, its clocks check reads the worst register clock pin slew at 96.8 ps at TT (90 of 5,440 pins over 60 ps; T29: 196.5 ps, listed 155.2 ps) and port register skew of 114.3, 106.1 and 98.6 ps at SS, TT and FF (T29: 73.8, 55.5, 45.0 ps; listed 80.7 ps at FF), while its timing table puts lane 1's clock pin at 175.8 ps, and its rtl check failed after taking its second reading of the RTL (2,504 registers differing, as in T28), while the same check run alone on T30's files passed 7 of 7 in 157 s (`vpe_top:rtl`, pending with a 'tool:' reason). Flat timing of T30 with L11 meets hold at SS (+14.0 ps, where T29 with L10 read -43.6 ps) and misses it by 60.1 ps at FF. So T30 is past the figures listed for T22 in hold at TT and FF, flat hold at FF, capacitance and port register skew at FF, and within them in the worst clock slew, and IR drop was not measured on it; runs/top_layout.rst traces the hold misses to useful skew behind line 3's egress gate and to a repair estimate at FF that was at least 46 ps short, and the clock slew to lane pin nets that the second slew pass judged without their wires. Figures below that name T30 or L11 come from the sources of 757caf1; those that name T29 and L10 from commit c6995b6's RTL and the flow of 0b043c2. Commit da6f61c then changed the top's routed balance: the lane pin delay buffers go ahead of the sized driver of the pin net, and the tree stage's delay chain is taken from the side it delays (on T30's tree it stood ahead of the lanes' gates); a probe of T30's global route stage with it read lane pin slews of 21.5 to 38.3 ps at SS, but no run has gone past that stage with it, so `make` now builds a top that differs from T30 from the global route stage on. `make signoff` runs both levels' sign-off runs and then every own check, and fails when any of them fails; for T29 the same steps ran one by one, partly side by side, not as one `make signoff`.
 
 ## Targets and results
 
